@@ -1,0 +1,112 @@
+# colobus_spg tool flow
+
+FLOW_THREADS := 8
+LANES ?= 8
+FLOW_BUILD ?= build/flow
+FLOW_TOOLS := $(abspath tools)
+FLOW_LAYOUT := $(abspath flow)
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := $(FLOW_LAYOUT)/constraints/colobus_spg.sdc
+CONSTRAINTS := $(addprefix $(FLOW_LAYOUT)/constraints/,colobus_spg.sdc colobus_spg_ports.sdc colobus_spg_setup.sdc)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+              $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate*
+
+# Synthesis, one folder for each LANES
+synth_dir = $(FLOW_BUILD)/synth/lanes$(1)
+SYNTH_NETLIST := $(call synth_dir,$(LANES))/colobus_spg.v
+
+$(FLOW_BUILD)/synth/lanes%/colobus_spg.v: $(RTL_FILES) $(CONSTRAINTS) $(FLOW_TOOLS)/synth.tcl
+	@mkdir -p $(@D)
+	@echo "flow: synthesizing LANES=$* into $(@D)"
+	SYNTH_TOP=colobus_spg SYNTH_PARAMS="LANES=$*" SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$(abspath $@) SYNTH_REPORTS=$(abspath $(@D)) \
+	$(GATESYN) --run-record $(abspath $(@D))/run_record.json $(FLOW_TOOLS)/synth.tcl > $(@D)/synth.log 2>&1 \
+	|| { tail -20 $(@D)/synth.log; exit 1; }
+	@grep "^synth:" $(@D)/synth.log | tail -1
+
+.PHONY: flow-synth flow-synth-counts
+flow-synth: $(SYNTH_NETLIST)
+
+flow-synth-counts: $(foreach lanes,8 9 10,$(call synth_dir,$(lanes))/colobus_spg.v)
+	@head -1 $(FLOW_BUILD)/synth/lanes8/synth_counts.txt
+	@for lanes in 8 9 10; do tail -1 $(FLOW_BUILD)/synth/lanes$$lanes/synth_counts.txt; done
+
+# Layout through ORFS
+# make -o tells ORFS that its own synthesis results are current, so it never
+# runs Yosys; laypnr takes OpenROAD's place as OPENROAD_EXE.
+ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
+VARIANT := lanes$(LANES)
+RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/colobus_spg/$(VARIANT)
+LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/colobus_spg/$(VARIANT)
+REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/colobus_spg/$(VARIANT)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(FLOW_LAYOUT)/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
+        NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) \
+        SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Hand the netlist to ORFS as its own synthesis result
+# The SDC is sourced from the repository, since it reads its neighbours by path.
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(CONSTRAINTS)
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $@
+	echo "source $(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+
+# Drop each stage whose own scripts are newer than its database
+STAGE_SCRIPTS := \
+    2_1_floorplan.odb:config.mk,core_size.tcl,floorplan.tcl,scan_replace.tcl,make_tracks.tcl,fastroute.tcl \
+    2_3_floorplan_tapcell.odb:tapcell.tcl \
+    2_4_floorplan_pdn.odb:pdn.tcl \
+    3_3_place_gp.odb:scan_stitch.tcl,scan_procs.tcl,fanout_tree.tcl \
+    3_5_place_dp.odb:place_finish.tcl
+
+.PHONY: flow-stale
+flow-stale: $(RESULTS)/1_2_yosys.v
+	@for entry in $(STAGE_SCRIPTS); do \
+	    stage=$(RESULTS)/$${entry%%:*}; \
+	    for script in $$(echo $${entry#*:} | tr , ' '); do \
+	        if [ -f $$stage ] && [ $(FLOW_LAYOUT)/$$script -nt $$stage ]; then \
+	            echo "flow: $$script changed, redoing $$(basename $$stage) and later stages"; \
+	            rm -f $$stage; \
+	        fi; \
+	    done; \
+	done
+
+.PHONY: flow-floorplan flow-place
+flow-floorplan: flow-stale
+	$(ORFS) floorplan
+
+flow-place: flow-stale
+	$(ORFS) place
+
+# Checks for CI, run on the placed design
+PLACED_DEF := $(abspath $(FLOW_BUILD))/placed.def
+CHECK_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+    SLOW_LIB_FILES="$(SYNTH_LIBS)" PLACED_DEF=$(PLACED_DEF) \
+    FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)"
+CHECK_PNR = $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS)
+
+.PHONY: flow-ci
+flow-ci: flow-place
+	@echo "flow: checking the placed design"
+	$(CHECK_ENV) CHECK_SDC=$(FLOW_SDC) CHECK_LAYOUT=1 \
+	    $(CHECK_PNR) -log $(LOGS)/3_place_checks.log $(FLOW_LAYOUT)/place_checks.tcl
+	for mode in func shift; do \
+	    $(CHECK_ENV) CHECK_SDC=$(FLOW_LAYOUT)/constraints/colobus_spg_$$mode.sdc \
+	        $(CHECK_PNR) -log $(LOGS)/3_place_checks_$$mode.log $(FLOW_LAYOUT)/place_checks.tcl || exit 1; \
+	done
+	@grep -H "Elapsed time" $(LOGS)/2_*.log $(LOGS)/3_*.log | sed "s|^$(LOGS)/|flow: |; s|.log:Elapsed time:| |; s|.h:.min:sec.*||" || true
