@@ -1,0 +1,5 @@
+# Rows around macros
+
+# Cut the rows under the SRAMs and their halos
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 10
