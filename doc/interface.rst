@@ -311,7 +311,9 @@ At each rising ring_clk edge:
 
 The discard count lives in the clk domain. It is cleared by rst_n and counts
 each malformed burst, wrapping at 16. What an update captures is the count at
-most four ring_clk periods old.
+most four ring_clk periods old. The count's synchronizers are in the ring
+domain and clear with ring_rst_n, so an update on the third or fourth edge
+after the ring reset's release captures 0.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -59,34 +59,31 @@ module spg_ring (
         .q     (valid_sync)
     );
 
-    // Reset the count synchronizers with the count, on rst_n
-    // A ring reset leaves them running, so the first update after it still
-    // reads the count. The count is zero for many cycles after rst_n is
-    // released, so the release needs no timing against ring_clk.
+    // Synchronize the discard count
     spg_sync u_sync_discards0 (
         .clk   (ring_clk),
-        .rst_n (rst_n),
+        .rst_n (ring_rst_n),
         .d     (discards_gray[0]),
         .q     (discards_gray_sync[0])
     );
 
     spg_sync u_sync_discards1 (
         .clk   (ring_clk),
-        .rst_n (rst_n),
+        .rst_n (ring_rst_n),
         .d     (discards_gray[1]),
         .q     (discards_gray_sync[1])
     );
 
     spg_sync u_sync_discards2 (
         .clk   (ring_clk),
-        .rst_n (rst_n),
+        .rst_n (ring_rst_n),
         .d     (discards_gray[2]),
         .q     (discards_gray_sync[2])
     );
 
     spg_sync u_sync_discards3 (
         .clk   (ring_clk),
-        .rst_n (rst_n),
+        .rst_n (ring_rst_n),
         .d     (discards_gray[3]),
         .q     (discards_gray_sync[3])
     );
