@@ -18,3 +18,11 @@ place: flow-place
 
 # Place and check the layout for CI, and write the placed DEF
 ci-flow: flow-ci
+
+include tools/checks.mk
+include scripts/checks.mk
+
+.PHONY: ci
+
+# Place the design and run every CI check on it
+ci: ci-flow equiv layout-targets layout-targets-selftest signoff-early

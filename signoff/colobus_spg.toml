@@ -1,0 +1,56 @@
+# colobus_spg sign-off configuration
+
+include = "signoff/colobus_spg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/colobus_spg/synth.v"
+def = "build/colobus_spg/final.def"
+gds = "build/colobus_spg/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/colobus_spg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/colobus_spg_shift.sdc"]
+
+# Scan ports in functional mode
+# scan_en is held low in function, so these only keep the chain ends timed;
+# the shift mode has the real budgets. Chain 8 shifts on ring_clk.
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.166]
+output_ns = [0.0, 4.166]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each domain's reset is asserted asynchronously and released through its own two-stage synchronizer"
