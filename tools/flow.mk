@@ -22,11 +22,26 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
               $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate*
 
+.PHONY: FORCE
+FORCE:
+
+# Content stamps
+# A stamp holds the hash of its inputs and is rewritten only when that hash changes, so a rule
+# that depends on it runs again for new content and never for a new date alone.
+update_stamp = sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+    if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$sum" ]; then \
+        mkdir -p $(dir $(1)); echo $$sum > $(1); echo "flow: new inputs for $(1)"; \
+    fi
+
 # Synthesis, one folder for each LANES
 synth_dir = $(FLOW_BUILD)/synth/lanes$(1)
 SYNTH_NETLIST := $(call synth_dir,$(LANES))/colobus_spg.v
 
-$(FLOW_BUILD)/synth/lanes%/colobus_spg.v: $(RTL_FILES) $(CONSTRAINTS) $(FLOW_TOOLS)/synth.tcl
+.PRECIOUS: $(FLOW_BUILD)/synth/lanes%/inputs.sha256
+$(FLOW_BUILD)/synth/lanes%/inputs.sha256: FORCE
+	@$(call update_stamp,$@,$(RTL_FILES) $(CONSTRAINTS) $(FLOW_TOOLS)/synth.tcl)
+
+$(FLOW_BUILD)/synth/lanes%/colobus_spg.v: $(FLOW_BUILD)/synth/lanes%/inputs.sha256
 	@mkdir -p $(@D)
 	@echo "flow: synthesizing LANES=$* into $(@D)"
 	SYNTH_TOP=colobus_spg SYNTH_PARAMS="LANES=$*" SYNTH_THREADS=$(FLOW_THREADS) \
@@ -45,8 +60,9 @@ flow-synth-counts: $(foreach lanes,8 9 10,$(call synth_dir,$(lanes))/colobus_spg
 	@for lanes in 8 9 10; do tail -1 $(FLOW_BUILD)/synth/lanes$$lanes/synth_counts.txt; done
 
 # Layout through ORFS
-# make -o tells ORFS that its own synthesis results are current, so it never
-# runs Yosys; laypnr takes OpenROAD's place as OPENROAD_EXE.
+# make -o tells ORFS that its own synthesis results are current, so it never runs Yosys, and
+# that the global route scripts are old, so only their stamp below redoes that stage.
+# laypnr takes OpenROAD's place as OPENROAD_EXE.
 ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
 VARIANT := lanes$(LANES)
 RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/colobus_spg/$(VARIANT)
@@ -56,42 +72,62 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(FLOW_LAYOUT)/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
         NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) \
         SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
-        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc \
+        -o $(FLOW_LAYOUT)/fastroute.tcl -o $(FLOW_LAYOUT)/route_setup.tcl
 
 # Hand the netlist to ORFS as its own synthesis result
 # The SDC is sourced from the repository, since it reads its neighbours by path.
-$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(CONSTRAINTS)
+$(RESULTS)/constraints.sha256: FORCE
+	@$(call update_stamp,$@,$(CONSTRAINTS))
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(RESULTS)/constraints.sha256
 	@mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $@
 	echo "source $(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 
-# Drop each stage whose own scripts are newer than its database
+# Drop each stage whose own scripts have changed since it was made
+# Each stage keeps the hash of its scripts beside its database. ORFS then redoes the dropped
+# stage and, by its own dates, every later one.
 STAGE_SCRIPTS := \
-    2_1_floorplan.odb:config.mk,core_size.tcl,floorplan.tcl,scan_replace.tcl,make_tracks.tcl,fastroute.tcl \
+    2_1_floorplan.odb:config.mk,core_size.tcl,floorplan.tcl,scan_replace.tcl,regions.tcl,make_tracks.tcl,fastroute.tcl \
     2_3_floorplan_tapcell.odb:tapcell.tcl \
     2_4_floorplan_pdn.odb:pdn.tcl \
-    3_3_place_gp.odb:scan_stitch.tcl,scan_procs.tcl,fanout_tree.tcl \
-    3_5_place_dp.odb:place_finish.tcl
+    3_3_place_gp.odb:global_place_start.tcl,global_place_finish.tcl,scan_stitch.tcl,scan_procs.tcl,fanout_tree.tcl,reset_tree.tcl \
+    3_5_place_dp.odb:place_finish.tcl \
+    4_1_cts.odb:clock_tree.tcl,clock_repair.tcl \
+    5_1_grt.odb:route_setup.tcl \
+    5_2_route.odb:route_repair.tcl
 
 .PHONY: flow-stale
 flow-stale: $(RESULTS)/1_2_yosys.v
 	@for entry in $(STAGE_SCRIPTS); do \
 	    stage=$(RESULTS)/$${entry%%:*}; \
-	    for script in $$(echo $${entry#*:} | tr , ' '); do \
-	        if [ -f $$stage ] && [ $(FLOW_LAYOUT)/$$script -nt $$stage ]; then \
-	            echo "flow: $$script changed, redoing $$(basename $$stage) and later stages"; \
-	            rm -f $$stage; \
-	        fi; \
-	    done; \
+	    scripts=$$(echo $${entry#*:} | tr , '\n' | sed 's|^|$(FLOW_LAYOUT)/|'); \
+	    sum=$$(cat $$scripts | sha256sum | cut -c1-64); \
+	    stamp=$$stage.sha256; \
+	    if [ -f $$stage ] && [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
+	        echo "flow: scripts of $$(basename $$stage) changed, redoing it and later stages"; \
+	        rm -f $$stage; \
+	    fi; \
+	    echo $$sum > $$stamp; \
 	done
 
-.PHONY: flow-floorplan flow-place
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final
 flow-floorplan: flow-stale
 	$(ORFS) floorplan
 
 flow-place: flow-stale
 	$(ORFS) place
+
+flow-cts: flow-stale
+	$(ORFS) cts
+
+flow-route: flow-stale
+	$(ORFS) route
+
+flow-final: flow-stale
+	$(ORFS) finish
 
 # Checks for CI, run on the placed design
 PLACED_DEF := $(abspath $(FLOW_BUILD))/placed.def
@@ -110,3 +146,16 @@ flow-ci: flow-place
 	        $(CHECK_PNR) -log $(LOGS)/3_place_checks_$$mode.log $(FLOW_LAYOUT)/place_checks.tcl || exit 1; \
 	done
 	@grep -H "Elapsed time" $(LOGS)/2_*.log $(LOGS)/3_*.log | sed "s|^$(LOGS)/|flow: |; s|.log:Elapsed time:| |; s|.h:.min:sec.*||" || true
+
+# Layout results for sign-off
+# signoff reads the final DEF, since OpenROAD cannot read laypnr's database.
+DESIGN_OUT := build/colobus_spg
+
+.PHONY: flow-layout
+flow-layout: flow-final
+	@mkdir -p $(DESIGN_OUT)
+	cp $(SYNTH_NETLIST) $(DESIGN_OUT)/synth.v
+	cp $(RESULTS)/6_final.def $(DESIGN_OUT)/final.def
+	cp $(RESULTS)/6_final.gds $(DESIGN_OUT)/final.gds
+	@grep -H "Elapsed time" $(LOGS)/[2-6]_*.log | sed "s|^$(LOGS)/|flow: |; s|.log:Elapsed time:| |; s|.h:.min:sec.*||" || true
+	@echo "flow: wrote $(DESIGN_OUT)/synth.v, final.def and final.gds"
