@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: synth synth-counts floorplan place ci-flow
+.PHONY: synth synth-counts floorplan place ci-flow cts route gds layout signoff
 
 # Synthesize at LANES (8 unless given)
 synth: flow-synth
@@ -19,10 +19,40 @@ place: flow-place
 # Place and check the layout for CI, and write the placed DEF
 ci-flow: flow-ci
 
-include tools/checks.mk
-include scripts/checks.mk
+# Build the clock tree and repair timing behind it
+cts: flow-cts
 
-.PHONY: ci
+# Route, repair antennas and fill
+route: flow-route
 
-# Place the design and run every CI check on it
-ci: ci-flow equiv layout-targets layout-targets-selftest signoff-early
+# Write the final DEF and the merged GDS into build/colobus_spg
+gds layout: flow-layout
+
+# Build everything from RTL, then run the whole sign-off
+signoff: flow-layout
+	signoff run signoff/colobus_spg.toml -j $(FLOW_THREADS)
+
+# Reports on the routed design
+REPORT_ENV = REPORT_DEF=$(DESIGN_OUT)/final.def REPORT_LEFS="$(SYNTH_LEFS)" REPORT_LIBS="$(SYNTH_LIBS)" \
+    REPORT_SDC=$(FLOW_SDC) REPORT_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT_DIR=$(DESIGN_OUT)/reports
+OPENROAD_RUN = openroad -exit -no_splash -threads $(FLOW_THREADS)
+
+.PHONY: clock-report trunk-report picture
+
+$(DESIGN_OUT)/final.def $(DESIGN_OUT)/final.gds:
+	$(MAKE) flow-layout
+
+# Check clock insertion, skew and SRAM capture skew at the slow corner
+clock-report: $(DESIGN_OUT)/final.def
+	$(REPORT_ENV) $(OPENROAD_RUN) scripts/clock_report.tcl
+
+# Check that the clock trunks run on Metal4 and Metal5 at double width
+trunk-report: $(DESIGN_OUT)/final.def
+	$(REPORT_ENV) $(OPENROAD_RUN) scripts/trunk_report.tcl
+
+# Draw the routed layout
+picture: doc/layout.png
+
+doc/layout.png: $(DESIGN_OUT)/final.gds scripts/layout_picture.py
+	klayout -zz -rd gds=$(DESIGN_OUT)/final.gds -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@ -rd width=800 \
+	    -r scripts/layout_picture.py

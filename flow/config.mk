@@ -37,8 +37,39 @@ export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACE_HALO = 5 5
 
 # Placement
+# The ports are buffered by the global placement hook, inside the regions of their pins.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_start.tcl
+export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_finish.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
+
+# Leave room under the transition and load limits
+# After extraction of the routed design, six pins were up to 0.09 ns over the 0.8 ns limit.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
+# Clock tree
+# The trunk script builds the root, the gate drivers, the trunks and the SRAM branches. It sets
+# CTS_ARGS for the tree builder from CTS_CLUSTER_SIZE, CTS_BUF_DISTANCE and CTS_MAX_SKEW, the last
+# a setting of this flow's own.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 150
+export CTS_MAX_SKEW = 0.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+# At 30 rounds the overflow was still falling by a tenth every few rounds.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# Detailed route and fill
+# The route is extracted and repaired once more before fill. Decap cells break M1.b on this kit,
+# so rows are filled with plain fill cells.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

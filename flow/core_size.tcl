@@ -54,13 +54,27 @@ if {$core_height < $least_height} {
     set core_height $least_height
 }
 
+# Give the loader and lane bands room for nearly every cell
+# Only the output stage and the ring fit south of bin row 4, so the two northern bands, which
+# take 470 of the 510 parts of the band height, must hold the rest. With the tree and repairs
+# the cells grow by about 12%, and at 79% there these bands overflowed in global routing.
+set band_density 0.70
+set north_height [expr {1.12 * $cell_area / $band_density / $core_width * 510.0 / 470.0}]
+set least_height [expr {3 * $raw_height + 2 * $bin_height + 2 * $row_height + $north_height}]
+if {$core_height < $least_height} {
+    set core_height $least_height
+}
+
 # Snap the core to sites and rows
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
-# Leave about 10 um of margin for pins
+# Leave 24 um of margin at the sides and about 11 um at the bottom and top
 # The margins keep the core on the site and track grids, and the rows start with a VSS rail.
-set margin_x [expr {21 * $site_width}]
+# The SRAMs stand flush with the core's side edges, and scan links, bin 4's row and the entry
+# stream pass them in the side margins. At 10 um these overflowed in global routing, and closed
+# off they sent those nets through the central channel on wires long enough to break the slew limit.
+set margin_x [expr {50 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -231,3 +231,6 @@ foreach name $east_pins {
     place_pin -pin_name $name -layer Metal2 -location [list $x $die_ly] -force_to_die_boundary
 }
 puts [format "floorplan: clk pin at x %.2f of a %.2f um die" $clk_x [expr {$die_ux - $die_lx}]]
+
+# Keep each unit in its band
+source [file join [file dirname [info script]] regions.tcl]

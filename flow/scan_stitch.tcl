@@ -155,7 +155,18 @@ set buffer [$db findMaster sg13g2_buf_2]
 set core [$block getCoreArea]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
-    set previous [port_net "scan_in\[$chain\]"]
+
+    # Buffer scan_in at its pin
+    # The ports were buffered before the chains existed, when scan_in still drove nothing.
+    set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+    [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block "scan_in_buffer_net_$chain"]
+    [$in_buffer findITerm X] connect $previous
+    set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    $in_buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$buffer getWidth], [$pin_box xMin]))}] \
+        [expr {max([$core yMin], min([$core yMax] - [$buffer getHeight], [$pin_box yMin]))}]
+    $in_buffer setPlacementStatus PLACED
+
     foreach inst $flops {
         [$inst findITerm SCE] connect $scan_en
         [$inst findITerm SCD] connect $previous
