@@ -56,3 +56,26 @@ picture: doc/layout.png
 doc/layout.png: $(DESIGN_OUT)/final.gds scripts/layout_picture.py
 	klayout -zz -rd gds=$(DESIGN_OUT)/final.gds -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@ -rd width=800 \
 	    -r scripts/layout_picture.py
+
+# CI checks
+include tools/checks.mk
+include scripts/checks.mk
+include scripts/checks_own.mk
+
+.PHONY: ci model-check cases-check signoff-function
+
+# Check the reference model against exact arithmetic
+model-check:
+	python3 model/check_model.py
+
+# Check that the committed vectors are what the generator writes
+cases-check:
+	python3 tests/cases/gen_cases.py
+	git diff --exit-code --stat -- tests/cases && echo "cases-check: PASS" || { echo "cases-check: FAIL, regenerated vectors differ"; exit 1; }
+
+# Sign off function: lock, design, bench, coverage and mutants
+signoff-function:
+	signoff run signoff/colobus_spg.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+# Run every CI check
+ci: model-check cases-check signoff-function ci-flow equiv layout-targets layout-targets-selftest signoff-early

@@ -1,7 +1,10 @@
 # colobus_spg sign-off configuration
 
-include = "signoff/colobus_spg.limits.toml"
+include = ["signoff/colobus_spg.limits.toml", "signoff/colobus_spg.sources.toml"]
 design = "design.json"
+
+# The mutants' equivalence proofs need more than the default minute on this size
+patience = 4
 
 [files]
 synth = "build/colobus_spg/synth.v"
@@ -54,3 +57,15 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each domain's reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+# Register ring crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge", "u_ring.cfg_valid", "u_ring.discards_gray"]
+reason = "the handshake's request and acknowledge, the resend level (cfg_valid low) and the Gray-coded discard count, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+to = ["u_ring.staging"]
+reason = "the shadow is held still while the request is high, and the staging register loads only on the synchronized request"
