@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later by reading the plan against the
+requirements. Each finding below was worked through as a concrete case. The
+table gives the failing case, its severity, the fix now in the plan or the
+specification, and the test or run that covers it. Runs are named as in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two macros and a 190 um channel make rows 1,759 um wide, and the bands
+       stack to 1,401 um. The core is then 2.46 mm2, and 0.55 mm2 of cells
+       fill 41.7% of the free area instead of 52%.
+     - high
+     - The core is derived from the synthesized area at 52%, the channel is
+       the core width less 1,569 um, the transform sits in the lane band, and
+       the output stage and control sit in the middle of the south macro row.
+     - The floorplan check in CI (utilization at the placement start), and the
+       outline stated at RTL freeze.
+   * - R2
+     - The 512-word macros read in 6.4 to 6.7 ns at the slow corner, 7.25 ns
+       aged, leaving about 0.5 ns before a scan flip-flop's setup. With the
+       macro and its capture registers under different root gates, clock
+       variation on the unshared path takes 0.24 ns, and the read fails by up
+       to 0.3 ns.
+     - high
+     - Every read lands in a capture register at the macro's pins, on the
+       same gated branch as the macro's clock pin. The raw store and its
+       capture registers share one root gate. Macro-to-capture skew is held
+       to 0.15 ns or less.
+     - Placed timing of the raw-store and reorder read paths at the slow
+       corner, aged, reported on their own (+0.59 and +0.63 ns, r02's run),
+       and the clock report, which fails a capture register more than 0.15
+       ns early against its macro (the macros lead by 0.23 to 0.31 ns, r03).
+   * - R3
+     - With K = 2, A = 1, h(0,0,0) = 1 and h(0,1,0) = j, the first plan gave
+       entry (1,0) as +j, while A^H A gives -j. A model written from that
+       plan agreed with the RTL.
+     - medium
+     - R(k)(i,j) is the sum of conj(y(i)) y(j), and the lane conjugates its i
+       operand.
+     - The model's self-check and the testbench's conj run, both with exactly
+       this input.
+   * - R4
+     - A second ring update during a burst was lost, because the clk side
+       copied only between bursts and held the acknowledge for up to 68,000
+       cycles.
+     - high
+     - The clk side copies as soon as the request is synchronized and
+       acknowledges at once. An update during a handshake waits in the ring
+       side and goes next.
+     - Testbench run with two ring updates inside one burst, checking that
+       the next burst uses the second.
+   * - R5
+     - With a toggle handshake, ring_rst_n alone after one update gave a false
+       request and a clk side that kept K = 12 while the ring held the
+       defaults. The outcome depended on how many updates came before.
+     - high
+     - A four-phase level handshake, which returns to idle when either side
+       resets. After ring_rst_n the ring side requests once. After rst_n the
+       clk side asks for a request.
+     - Testbench runs that reset each domain alone in mid-burst and
+       mid-handshake, then check the next burst's configuration and an access
+       in the first cycle after each reset.
+   * - R6
+     - After rst_n the clk side copied the shadow with no synchronized
+       request, so an update on the same edge could tear K and A.
+     - medium
+     - The clk side asks for a resend by a synchronized level, and resp_ready
+       stays low until that copy is taken.
+     - The sign-off crossings check (r06 and later) and the testbench's
+       reset run, which offers a beat in the first cycle after each reset.
+   * - R7
+     - With sol_ready low for 4,000 cycles, the loader starts burst n+1 while
+       bin 31 of burst n is still in the lanes, and a configuration applied
+       then changed burst n's last bin.
+     - medium
+     - A burst takes its configuration at its first accepted beat, and the
+       copy travels with its bins (see N1).
+     - Testbench run with long sol_ready stalls across a burst boundary and a
+       configuration change between the bursts.
+   * - R8
+     - Framing by count alone. rst_n alone after beat 700 makes the loader
+       take beat 701 as a burst's start, and every later burst stays
+       misframed. One beat too few or too many does the same.
+     - high
+     - resp_last marks a burst's last beat. A burst of the wrong length is
+       discarded and counted on the ring, and after rst_n the loader drops
+       beats through the next resp_last.
+     - Testbench runs with rst_n in mid-burst, a short burst and a long burst.
+   * - R9
+     - At LANES = 10, K = 16, A = 1 a bin takes 256 cycles while the reorder
+       macro needs 136 writes and 136 reads, so the output falls behind and
+       overwrites unread entries.
+     - low
+     - The lanes stall at a pass end until the output stage has taken their
+       sums, and a bin's entries wait until the bin two before has been sent.
+     - Testbench run at A = 1, K = 16 with solver stalls.
+   * - R10
+     - The scan-enabled clock gate comes only in size 1 and reaches 0.4 ns of
+       transition at about 60 fF, while its trunk to a unit's centroid is 450
+       to 870 um of double-width Metal4.
+     - medium
+     - A strong clock buffer beside each root-level gate drives its trunk,
+       for about 0.25 ns more insertion.
+     - The clock report (worst clock-pin transition 0.158 ns) and the trunk
+       report (every trunk on Metal4 and Metal5 at 0.4 um), r03.
+   * - R11
+     - At a pass end 448 sum bits, bin 4's slices and control (about 627
+       signals) had to cross one channel of about 474 usable tracks, and the
+       320-bit write row did not fit a narrowed channel either.
+     - medium
+     - The lane array holds and rounds the sums and sends one 32-bit entry a
+       cycle, and the transform sits in the lane band, so only a 40-bit pair
+       crosses from the loader band.
+     - Global-route congestion of every routed run (r04 and later).
+   * - R12
+     - Drops add across levels, so a block that takes all 2.5% leaves the
+       chip's grid none.
+     - medium
+     - Not adopted as a split: the block is the project's only level. The feed
+       model is made strict instead, with sources only where the chip's
+       TopMetal2 straps cross the block, at the pitch that the integration
+       notes give.
+     - The sign-off ir check with power sources at the crossings only (0.11%
+       on the first routed layout).
+   * - N1
+     - Eight lanes, burst N at K = 16 and A = 8, a ring update to K = 8 during
+       it. The loader may take burst N+1 after the transform's last read of N,
+       at about cycle 75,300, while N's last bin leaves until about 77,900.
+       One configuration copy then either cuts N's bin 31 to 36 entries or
+       discards a correct N+1.
+     - high
+     - Each burst's configuration copy travels with its data, bin by bin,
+       through the loader, transform, lanes and output stage, so two bursts in
+       flight keep their own.
+     - Testbench run with back-to-back bursts, no gap, and a configuration
+       change during the first.
+   * - N2
+     - ring_rst_n falls just before the clk side copies the shadow. The
+       shadow's bits take their defaults asynchronously over paths of up to
+       8.333 ns, so the holding register can take a mix of old and default
+       fields, and the next burst runs on a scaling nobody set. Zero-delay
+       simulation never shows it.
+     - medium
+     - The clk side copies into a staging register and commits it only if the
+       synchronized request is still high four clk cycles later. A reset that
+       tore the copy has dropped the request by then, so the copy is thrown
+       away and the holding register keeps its previous value.
+     - The testbench's ring_race run, which resets the ring at 40 offsets
+       from 1.3 to 109 ns after an update and checks that each burst runs on a
+       whole configuration, old or new. Zero-delay simulation cannot tear a
+       copy, so the run shows the outcome, and the four-cycle commit in the
+       RTL is the fix.
+
+Minor correction made with R1 to R12: at 8 and 9 lanes the bin buffer's port
+paces a bin, and at 10 lanes the transform does.

@@ -1,0 +1,397 @@
+colobus_spg plan
+================
+
+colobus_spg turns the combined channel responses of one TD-SCDMA uplink
+timeslot into the 32 frequency-bin correlation blocks that the joint
+detector's per-bin solver inverts. The channel estimator streams up to 16
+codes by 8 antennas of 32-chip responses over the response link, and the
+block returns each bin's 16 x 16 Hermitian block, lower triangle only, over
+the solver link. Code count, antenna count and output scaling come from the
+chip's register ring. The base-station chip carries three instances, one per
+carrier.
+
+The block is one flat level on IHP SG13G2 at a 120 MHz main clock, closed to
+the long-life grade (15 years at 125 C): aging derates, tight transition
+limits and double-width clock trunks. It holds about 31,000 standard cells
+and ten SRAM macros. This plan is the specification of the design with its
+floorplan and clocking. The ports, registers and cycle-level behaviour are in
+the interface specification (doc/interface.rst), which this plan does not
+repeat.
+
+Function
+--------
+
+For antenna a, code i and chip c, h(a,i,c) is a 10-bit I/Q sample. Each
+response is two blocks of 16 chips, so each frequency bin k needs one twiddle
+multiply-add per chip pair. With w(k) = exp(-j 2 pi k / 32) the folded sample
+is
+
+.. math::
+
+   y(k,a,i,n) = \tfrac12 \left( h(a,i,n) + w(k)\, h(a,i,n+16) \right),
+   \quad n = 0 \ldots 15
+
+rounded to 10-bit I/Q, and the bin's block is
+
+.. math::
+
+   R_k(i,j) = \sum_{a,n} \overline{y(k,a,i,n)}\; y(k,a,j,n)
+
+which is bin k of the block-circulant approximation of the correlation
+matrix that joint detection inverts. Only the entries with j <= i are sent,
+K(K+1)/2 of them for K codes. The twiddles are 12-bit, the fold rounds to
+nearest and saturates, and the accumulators are 28 bits, wide enough for 128
+full-scale products. The interface specification gives every rounding step,
+and model/spg_model.py codes it.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - unit
+     - module
+     - work
+   * - loader
+     - spg_loader
+     - Takes one beat (two chips) a cycle, keeps the first 16 chips of a
+       response and pairs chip n with chip n+16 as it arrives. Writes one
+       40-bit pair a cycle into the raw store, so a response's 16 writes
+       overlap the next response's first half. Frames bursts by resp_last
+       and the beat count, and discards a malformed burst.
+   * - raw store
+     - spg_raw_store
+     - Four 512x64 macros, one per antenna pair. Word address {a mod 2,
+       code, n}. Each bank's read lands in a 40-bit capture register at its
+       pins, and a bank select passes one pair to the transform.
+   * - transform
+     - spg_transform
+     - Reads the store across codes, one word a cycle, 16 reads a row.
+       Folds each pair with w(k), rounds to 10-bit I/Q and assembles a
+       320-bit row of 16 codes, one row every 16 cycles.
+   * - bin buffer
+     - spg_bin_buffer
+     - Five 256x64 macros side by side hold a 320-bit row. Two halves of 128
+       rows ping-pong by bin parity: the transform writes bin k+1 while the
+       lanes read bin k.
+   * - lane array
+     - spg_lane_array, spg_lane
+     - The row from the five macros is registered at once. Each of LANES
+       lanes owns one entry (i,j) for a pass of 16 A rows: two 16-way operand
+       selects, a conjugate product, and 28-bit I and Q accumulators with a
+       one-cycle add-and-hold loop. At a pass end the sums move to hold
+       registers, are scaled and rounded to 16-bit I/Q, and leave one entry a
+       cycle.
+   * - output stage
+     - spg_output
+     - Writes each entry at its lower-triangle index into one half of a
+       512x32 reorder macro and sends a complete bin to the solver in order.
+   * - register ring
+     - spg_ring
+     - The ring_clk segment, the update staging and shadow, the four-phase
+       handshake to the clk domain, the holding register and the discard
+       count read-back.
+   * - control
+     - spg_control
+     - Burst sequencer, bin buffer port arbiter, the configuration that
+       travels with each bin, and the root clock-gate enables.
+   * - clocking
+     - spg_clock_gate, spg_reset_sync, spg_sync
+     - Wrappers for the clock gates, reset synchronizers and two-stage
+       synchronizers. Every SRAM sits behind a wrapper as well.
+
+The lane count LANES is the sizing parameter. It may be 8, 9 or 10.
+
+Cycle budget
+------------
+
+A bin takes ceil(E / LANES) passes of 16 A row reads, plus one row-write
+bubble for each of the 16 A rows that the transform writes into the other
+half, and the transform itself needs 256 A cycles a bin. At K = 16 and A = 8,
+E = 136, with the estimator sending every cycle and the solver always ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - LANES = 8
+     - LANES = 9
+     - LANES = 10
+   * - load, 128 responses of 16 beats
+     - 2,064
+     - 2,064
+     - 2,064
+   * - transform of bin 0
+     - 2,048
+     - 2,048
+     - 2,048
+   * - passes a bin
+     - 17
+     - 16
+     - 14
+   * - bins 0 to 31
+     - 73,600
+     - 69,504
+     - 65,280
+   * - last bin's entries
+     - about 140
+     - about 140
+     - about 140
+   * - burst
+     - about 77,900
+     - about 73,800
+     - about 69,500
+
+At 8 and 9 lanes the bin buffer's port paces a bin (2,304 and 2,176 cycles).
+At 10 lanes the transform's 2,048 reads pace it, with the row writes inside
+them. A timeslot of 675 us is 81,000 cycles, so every lane count fits one
+burst a timeslot. The testbench's workload run measures the figure from the
+first accepted beat to the last accepted entry.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - read at slow corner
+     - aged (x 1.113)
+   * - raw store
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - 6.42 to 6.73 ns
+     - 7.15 to 7.49 ns
+   * - bin buffer
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 5
+     - 5.15 to 5.46 ns
+     - 5.73 to 6.08 ns
+   * - reorder
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1
+     - 6.38 to 6.69 ns
+     - 7.10 to 7.45 ns
+
+The read times are the macros' Liberty clock-to-output at the slow corner
+over the tables' slew and load range. The period is 8.333 ns. Less 0.25 ns of
+setup uncertainty and about 0.3 ns of scan flip-flop setup, 7.78 ns remain,
+so a 512-word macro leaves about 0.3 to 0.6 ns. Every read therefore lands in
+a register at the macro's pins and nothing else, and every macro input comes
+straight from a register. Each capture register hangs on the same gated
+branch as its macro's clock pin, so only a short unshared clock path sees the
+OCV derate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - what it clocks
+   * - clk
+     - clk
+     - 8.333 ns
+     - everything but the ring segment
+   * - ring_clk
+     - ring_clk
+     - 40 ns
+     - the ring segment, staging and shadow
+
+The two clocks are asynchronous. The only crossings are the ring handshake
+(request, acknowledge, resend), the configuration words that the handshake
+holds still, and the Gray-coded discard count. Each has a two-stage
+synchronizer or is qualified by one. Crossings and asynchronous inputs are
+bounded by one clk period, 8.333 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clk
+     - ring_clk
+     - held
+   * - func
+     - 8.333 ns
+     - 40 ns
+     - scan_en = 0, test_mode = 0
+   * - shift
+     - 40 ns
+     - 40 ns
+     - scan_en = 1, test_mode = 1
+
+Setup is timed at slow_1p08V_125C with 5% OCV on cells and nets, early and
+late, and a further 6% late derate on every cell for aging (late cell derate
+1.113). OpenSTA cannot derate setup alone, so the aging derate also tightens
+hold at the slow corner. Hold is timed at the slow and fast corners. Clock
+uncertainty is 0.25 ns for setup and 0.05 ns for hold. Maximum transition is
+0.8 ns on data nets and 0.4 ns on clock nets. These settings, with the trunk
+rule's name, make up the long-life set-up, which both modes read. The
+installed kit is used unchanged.
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - ports
+     - budget
+   * - response link
+     - west
+     - resp_valid, resp_data, resp_last in, resp_ready out
+     - 3.7 ns in and out, func
+   * - solver link
+     - east
+     - sol_valid, sol_data, sol_bin, sol_index out, sol_ready in
+     - 3.3 ns in and out, func
+   * - register ring
+     - south
+     - ring_clk, ring_rst_n, ring_in, ring_shift, ring_update in, ring_out
+       out
+     - 20 ns in and out
+   * - scan
+     - south
+     - scan_en, test_mode, scan_in in, scan_out out
+     - 20 ns in and out, shift
+   * - clock and reset
+     - south
+     - clk, rst_n in
+     -
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is replaced by a scan flip-flop after the floorplan and
+stitched by location after global placement. Chains 0 to 7 carry the clk
+domain in equal lengths and chain 8 the ring_clk domain, so no chain crosses
+a domain and no lockup latch is needed. No chain ends on a synchronizer's
+first stage. test_mode forces every clock gate's test enable and hands each
+reset synchronizer's input straight to its output. The SRAMs are not
+scanned.
+
+Root-level clock gates (sg13g2_slgcp_1 behind spg_clock_gate) switch off
+whole subtrees between bursts: the loader with the raw store and its capture
+registers, the transform, the bin buffer with the row register, the west
+lanes, the east lanes, and the output stage with the reorder macro. Control,
+the link interfaces and the synchronizers stay on the free branch. Idle
+standard-cell power, with clk running between bursts, must be 15% or less of
+full load.
+
+Clock tree
+----------
+
+The clk pin sits near the middle of the south edge. A root buffer drives a
+trunk up the central channel to the centre of the lane band, where the
+root-level gates sit together. The gate comes only in size 1 and reaches 0.4
+ns of transition at about 60 fF, so a strong clock buffer beside each gate
+drives that gate's trunk to its unit's centroid, the first branch point, for
+about 0.25 ns more insertion. The tree builder makes the leaves below with a
+skew bound. Trunk segments (root, root-level gates, first branch points)
+route on Metal4 and Metal5 only, at double width and spacing, by a
+non-default rule. Targets at the slow corner, over every register and all
+ten macro clock pins: insertion delay 3.0 ns or less, skew 0.6 ns or less,
+clock transition 0.4 ns or less.
+
+Floorplan
+---------
+
+Data flows north to south through bands of logic, each between two rows of
+macros whose pins face it. Macros use R0 or MX only, because their supply
+pins run upright on Metal4. Every macro row leaves a central channel between
+its west and east macros for the clock trunk and the few buses that pass
+between bands: one 40-bit raw pair, bin 4's row and write slices, and the
+32-bit entry stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, north to south
+     - contents
+     - height
+   * - R1
+     - raw 0 and raw 1, R0, pins face south
+     - 191 um
+   * - B1
+     - loader (west end, beside the response pins), raw-store capture
+       registers and bank select
+     - about 80 um
+   * - R2
+     - raw 2 and raw 3, MX, pins face north
+     - 191 um
+   * - R3
+     - bin 0 and bin 1, R0, pins face south, backs to R2
+     - 119 um
+   * - B2
+     - row register along both macro edges, transform in the centre, lane
+       array
+     - about 390 um
+   * - R4
+     - bin 2 and bin 3, MX, pins face north
+     - 119 um
+   * - B3
+     - bin 4's row and write slices
+     - about 40 um
+   * - R5
+     - bin 4 (west end), output stage, control, ring and clock root beside
+       the south pins (middle), reorder (east end), MX, pins face north
+     - 191 um
+
+Metal5 may cross a macro, since the macros' obstructions stop at Metal4, but
+nothing vertical can, so every north-south signal uses a channel. Signals
+route on Metal1 to Metal5, and TopMetal2 belongs to the chip.
+
+The macros take 1.146 mm2. Starting utilization is 52%, meaning
+standard-cell area over core area less macro area, with the scan-replaced
+netlist. So the core is 1.146 mm2 plus the cell area over 0.52, about 2.2 to
+2.35 mm2 for 0.55 to 0.62 mm2 of cells, 1,660 to 1,710 um wide at 1.25:1,
+and the die about 20 um larger each way. The macro rows take 811 um of the
+height, and the bands share what is left, the lane band most. The floorplan
+script derives the core from the netlist's cell area.
+
+Power
+-----
+
+Metal1 rails, Metal5 straps across the core and TopMetal1 straps over it make
+the block's grid. Macro grids cross each SRAM's Metal4 supply pins with
+Metal5. The block's supply pins are its TopMetal1 straps, which the chip joins
+from TopMetal2. Static IR drop is at most 2.5% of the supply on each rail, fed
+only where the chip's TopMetal2 straps cross the block, at the pitch that the
+integration notes state. The block is the project's only level, so the whole
+2.5% is its own.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+   * - standard cells
+     - about 31,000 as placed, lanes about three quarters
+   * - macro area
+     - 1.146 mm2
+   * - standard-cell area
+     - about 0.55 to 0.62 mm2 with scan flip-flops
+   * - placed timing before routing
+     - within 5% of the period at the slow corner, aged, with scan, clock
+       gates, OCV and uncertainty (WNS of -0.42 ns or better)
+   * - accumulate loop
+     - 28-bit add and hold mux in one cycle, about 7.3 ns after derates and
+       uncertainty
+   * - SRAM read to its capture register
+     - about 5.9 ns aged (256x64) and 7.25 ns aged (512-word macros) of
+       7.78 ns
+   * - clock insertion
+     - about 2.0 to 2.3 ns estimated, of 3.0 ns
+   * - IR drop
+     - 2.5% per rail
