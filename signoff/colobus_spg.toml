@@ -3,9 +3,6 @@
 include = ["signoff/colobus_spg.limits.toml", "signoff/colobus_spg.sources.toml"]
 design = "design.json"
 
-# The mutants' equivalence proofs need more than the default minute on this size
-patience = 4
-
 [files]
 synth = "build/colobus_spg/synth.v"
 def = "build/colobus_spg/final.def"

@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is a layout run at LANES = 8 that decided something, with a record
+of its own beside this page. Setup figures are at slow_1p08V_125C with the
+5% OCV and the aging derate (late cell derate 1.113), hold at
+fast_1p32V_m40C. Area is the core area, and utilization the starting one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS, ns
+     - TNS, ns
+     - hold, ns
+     - overflow
+     - DRC
+     - core, mm2 (utilization)
+   * - r01_first_synthesis
+     - 13b0bd0
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 520,881 um2 of cells
+   * - r02_reset_recovery
+     - 9a8cc07
+     - detailed placement
+     - -1.432, then +0.407
+     -
+     -
+     -
+     -
+     - 2.284 (52%)
+   * - r03_clock_tree
+     - 9a8cc07
+     - clock tree
+     -
+     -
+     - -2.634 before repair
+     -
+     -
+     - 2.404 (46.7%)
+   * - r04_congestion
+     - 9a8cc07
+     - global route
+     -
+     -
+     -
+     - 31,007, then 2
+     -
+     - 2.284, then 2.404
+   * - r05_routed_slews
+     - 9a8cc07
+     - detailed route
+     - +0.533
+     - 0
+     - +0.061
+     - 2
+     - 0
+     - 2.404 (46.7%)
+   * - r06_first_signoff
+     - 9a8cc07
+     - whole sign-off
+     - +0.533
+     - 0
+     - +0.061
+     - 2
+     - 0
+     - 2.404 (46.7%)
