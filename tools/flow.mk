@@ -113,7 +113,7 @@ flow-stale: $(RESULTS)/1_2_yosys.v
 	    echo $$sum > $$stamp; \
 	done
 
-.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final
+.PHONY: flow-floorplan flow-place flow-cts flow-grt flow-route flow-final
 flow-floorplan: flow-stale
 	$(ORFS) floorplan
 
@@ -122,6 +122,9 @@ flow-place: flow-stale
 
 flow-cts: flow-stale
 	$(ORFS) cts
+
+flow-grt: flow-stale
+	$(ORFS) grt
 
 flow-route: flow-stale
 	$(ORFS) route
