@@ -33,36 +33,22 @@ set utilization 0.52
 set aspect 1.25
 set core_area [expr {$cell_area / $utilization + $macro_area}]
 set core_width [expr {sqrt($core_area * $aspect)}]
-
-# Keep a clock channel between the two macros of a row
-# A macro row holds a 784.48 um SRAM on either side, so narrower cores squeeze the trunk out.
-set wide_sram [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
-set macro_row_width [expr {2.0 * [$wide_sram getWidth] / $dbu}]
-set least_channel 90.0
-if {$core_width < $macro_row_width + $least_channel} {
-    set core_width [expr {$macro_row_width + $least_channel}]
-}
 set core_height [expr {$core_area / $core_width}]
 
-# Keep the bands between the macro rows usable
-# The five macro rows and the gap between the two that stand back to back take 819 um. With less
-# than 360 um left for the bands, the slice band gets too thin for bin 4's row register.
+# Stop where the outline cannot hold the macro rows
+# The core is never grown past the starting utilization, so a netlist that leaves too little room
+# for the floorplan stops the flow here. A macro row holds a 784.48 um SRAM on either side and
+# needs a 90 um channel between them for the clock trunk. The five macro rows and the back-to-back
+# gap take 819 um of the height, and the bands need 360 um of what is left.
+set wide_sram [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set macro_row_width [expr {2.0 * [$wide_sram getWidth] / $dbu}]
 set raw_height [expr {double([$wide_sram getHeight]) / $dbu}]
 set bin_height [expr {double([[[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist] getHeight]) / $dbu}]
-set least_height [expr {3 * $raw_height + 2 * $bin_height + 2 * $row_height + 360.0}]
-if {$core_height < $least_height} {
-    set core_height $least_height
+if {$core_width < $macro_row_width + 90.0} {
+    error [format "core_size: a core %.1f um wide leaves less than a 90 um channel" $core_width]
 }
-
-# Give the loader and lane bands room for nearly every cell
-# Only the output stage and the ring fit south of bin row 4, so the two northern bands, which
-# take 470 of the 510 parts of the band height, must hold the rest. With the tree and repairs
-# the cells grow by about 12%, and at 79% there these bands overflowed in global routing.
-set band_density 0.70
-set north_height [expr {1.12 * $cell_area / $band_density / $core_width * 510.0 / 470.0}]
-set least_height [expr {3 * $raw_height + 2 * $bin_height + 2 * $row_height + $north_height}]
-if {$core_height < $least_height} {
-    set core_height $least_height
+if {$core_height < 3 * $raw_height + 2 * $bin_height + 2 * $row_height + 360.0} {
+    error [format "core_size: a core %.1f um high leaves less than 360 um for the bands" $core_height]
 }
 
 # Snap the core to sites and rows

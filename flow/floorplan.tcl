@@ -100,6 +100,55 @@ place_sram $sram(bin3) $east_x $row4_y MX
 place_sram $sram(bin4) $west_x $row5_y MX
 place_sram $sram(reorder) $reorder_x $row5_y MX
 
+# Share the tie cells along each SRAM's pin edge
+# The flow gives every constant pin a tie cell of its own, about 2,000 on the ten SRAMs, and they
+# crowd the capture rows beside the pins. Neighbouring pins of one value share a tie, up to the
+# library's fanout limit of 8 and within 60 um of the group's first pin. The shared nets are
+# dont_touch, since the repairs would otherwise give each pin its own tie again.
+set tie_span [expr {round(60.0 * $dbu)}]
+set ties_before 0
+set shared_nets {}
+foreach name [lsort [array names sram]] {
+    set tied [dict create]
+    foreach iterm [$sram($name) getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set tie [$other getInst]
+            if {$other ne $iterm && [string match sg13g2_tie* [[$tie getMaster] getName]]} {
+                set pin_box [$iterm getBBox]
+                dict lappend tied [[$tie getMaster] getName] [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $iterm $tie]
+            }
+        }
+    }
+    dict for {master pins} $tied {
+        set count 0
+        foreach pin [lsort -integer -index 0 $pins] {
+            lassign $pin x iterm tie
+            incr ties_before
+            if {$count == 0 || $count == 8 || $x - $first_x > $tie_span} {
+                set shared [$iterm getNet]
+                lappend shared_nets $shared
+                set first_x $x
+                set count 1
+                continue
+            }
+            set net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $shared
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr count
+        }
+    }
+}
+foreach net $shared_nets {
+    $net setDoNotTouch 1
+}
+puts "floorplan: $ties_before SRAM tie cells shared as [llength $shared_nets]"
+
 # Put each read capture register next to its SRAM pin
 # A read takes 6.4 to 7.25 ns of the 8.33 ns clock at the slow corner, which leaves no time for a
 # long wire, so each register on an A_DOUT net is fixed in one of the two rows beside the pin edge.
@@ -159,14 +208,21 @@ foreach name [lsort [array names sram]] {
 puts "floorplan: $captured read capture registers fixed beside their SRAM pins"
 
 # Hold the central channels for the clock trunk and the buses between bands
-# Soft blockages keep global placement out, while buffers may still be legalized there.
+# Soft blockages keep global placement out, while buffers may still be legalized there. The
+# channel between raw row 2 and bin row 3 is left open, since the loader region takes it in.
 set channel_x1 [expr {$west_x + $raw_width}]
 set channel_x2 $east_x
-foreach {y1 y2} [list $row1_y [expr {$row1_y + $raw_height}] \
-                      $row3_y [expr {$row2_y + $raw_height}] \
-                      $row4_y [expr {$row4_y + $bin_height}]] {
+foreach {y1 y2} [list $row1_y [expr {$row1_y + $raw_height}] $row4_y [expr {$row4_y + $bin_height}]] {
     create_blockage -region [list $channel_x1 $y1 $channel_x2 $y2] -soft
 }
+
+# Thin out the cells where the channel below the lane band opens into it
+# About 220 nets come up that channel and turn east and west there, and at the lane band's 72%
+# global routing ran a track short on the gcells just above it. A band of 160 um at 40% kept the
+# cells that had piled up against the channel's mouth out of the way.
+set mouth_y [expr {$row4_y + $bin_height}]
+create_blockage -region [list $channel_x1 $mouth_y $channel_x2 [expr {$mouth_y + 160.0}]] -max_density 40
+
 puts [format "floorplan: bands %.1f, %.1f and %.1f um, channel %.1f um" \
     [expr {$row1_y - $row2_y - $raw_height}] [expr {$row3_y - $row4_y - $bin_height}] \
     [expr {$row4_y - $row5_y - $raw_height}] [expr {$channel_x2 - $channel_x1}]]

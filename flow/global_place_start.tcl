@@ -2,6 +2,11 @@
 
 set block [ord::get_db_block]
 
+# Pad the first-level operand muxes
+# Each lane's operand muxes start with about 860 a22oi cells beside the row bits, five pins in
+# 2.9 um, and they piled up where the bin rows' pins face the lane band.
+set_placement_padding -masters sg13g2_a22oi_1 -right 1
+
 # Buffer the ports here rather than in the flow
 # The flow buffers them after this hook, outside every region, so the response link's input
 # buffers landed in the lane band and their nets took the die's west margin back up to the loader.

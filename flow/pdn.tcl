@@ -14,7 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+# Keep the rail via stacks two cuts wide
+# At the strap's full width of 2.2 um the stacks, one on every rail, closed five tracks of Metal2
+# and of Metal4 under each TopMetal1 strap, and global routing saw a third fewer vertical tracks
+# in those gcells. Two cuts carry a rail's current many times over.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 
 # Run Metal5 straps across the core
 # Each strap is centred on a rail of its own net (VSS rails lie on even row edges), since one over the
