@@ -9,6 +9,9 @@ FLOW_LAYOUT := $(abspath flow)
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 
+# The layout tool that the own scripts run for netlists, timing and power
+export LAYOUT_TOOL := $(LAYPNR)
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := $(FLOW_LAYOUT)/constraints/colobus_spg.sdc
 CONSTRAINTS := $(addprefix $(FLOW_LAYOUT)/constraints/,colobus_spg.sdc colobus_spg_ports.sdc colobus_spg_setup.sdc)
