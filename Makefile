@@ -28,14 +28,29 @@ route: flow-route
 # Write the final DEF and the merged GDS into build/colobus_spg
 gds layout: flow-layout
 
-# Build everything from RTL, then run the whole sign-off
+# Build everything from RTL, then run the project's own checks on the routed design and the
+# whole sign-off; both run to the end, and either failing fails the target
 signoff: flow-layout
-	signoff run signoff/colobus_spg.toml -j $(FLOW_THREADS)
+	@status=0; \
+	$(MAKE) --no-print-directory own-routed || status=1; \
+	signoff run signoff/colobus_spg.toml -j $(FLOW_THREADS) || status=1; \
+	exit $$status
+
+# The project's own checks on the routed design
+.PHONY: own-routed
+own-routed: $(DESIGN_OUT)/final.def
+	@status=0; \
+	for target in clock-report trunk-report layout-targets layout-targets-selftest; do \
+	    $(MAKE) --no-print-directory $$target || { echo "own-routed: $$target FAILED"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory own-checks CHECKS_DEF=$(DESIGN_OUT)/final.def CHECKS_BUILD=build/checks/routed \
+	    || { echo "own-routed: own-checks FAILED"; status=1; }; \
+	exit $$status
 
 # Reports on the routed design
 REPORT_ENV = REPORT_DEF=$(DESIGN_OUT)/final.def REPORT_LEFS="$(SYNTH_LEFS)" REPORT_LIBS="$(SYNTH_LIBS)" \
     REPORT_SDC=$(FLOW_SDC) REPORT_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT_DIR=$(DESIGN_OUT)/reports
-OPENROAD_RUN = openroad -exit -no_splash -threads $(FLOW_THREADS)
+LAYOUT_RUN = $(CHECK_PNR)
 
 .PHONY: clock-report trunk-report picture
 
@@ -44,11 +59,11 @@ $(DESIGN_OUT)/final.def $(DESIGN_OUT)/final.gds:
 
 # Check clock insertion, skew and SRAM capture skew at the slow corner
 clock-report: $(DESIGN_OUT)/final.def
-	$(REPORT_ENV) $(OPENROAD_RUN) scripts/clock_report.tcl
+	$(REPORT_ENV) $(LAYOUT_RUN) scripts/clock_report.tcl
 
 # Check that the clock trunks run on Metal4 and Metal5 at double width
 trunk-report: $(DESIGN_OUT)/final.def
-	$(REPORT_ENV) $(OPENROAD_RUN) scripts/trunk_report.tcl
+	$(REPORT_ENV) $(LAYOUT_RUN) scripts/trunk_report.tcl
 
 # Draw the routed layout
 picture: doc/layout.png

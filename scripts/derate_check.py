@@ -81,6 +81,8 @@ def run_session(args, mode, corner, libs, root):
     started = time.time()
     with open(log, "w") as stream:
         try:
+            # OpenROAD runs this step: the sessions replace sta's own derate command to record
+            # each call, and the layout tool that the flow uses has no such command to replace.
             code = subprocess.call(["openroad", "-exit", "-no_splash", "-threads", "1",
                                     os.path.join(root, "scripts", "derate_check.tcl")],
                                    env=env, stdout=stream, stderr=subprocess.STDOUT, timeout=300, cwd=args.work)

@@ -20,6 +20,15 @@ SCOPE = "TOP/{top}/dut"
 POWER_CORNER = {"SIGNOFF_CORNER": "typ_1p20V_25C", "SIGNOFF_ROLE": "typical", "SIGNOFF_MODE": "func"}
 WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
 
+
+def layout_tool():
+    """The layout tool's command, which the tools include gives in LAYOUT_TOOL"""
+    tool = os.environ.get("LAYOUT_TOOL", "")
+    if not tool:
+        sys.exit(f"{os.path.basename(__file__)}: FAIL, LAYOUT_TOOL is not set")
+    return [tool]
+
+
 started = time.time()
 
 
@@ -129,7 +138,7 @@ def main():
     # Write the netlist of the layout
     netlist = os.path.join(work, "colobus_spg.v")
     say(f"netlist of {args.layout}")
-    code, seconds = run(["openroad", "-exit", "-no_splash", "-threads", "1", "scripts/def_netlist.tcl"],
+    code, seconds = run([*layout_tool(), "-exit", "-no_splash", "-threads", "1", "scripts/def_netlist.tcl"],
                         os.path.join(work, "netlist.log"), 300,
                         env=dict(os.environ, NETLIST_LEFS=" ".join(args.lefs), NETLIST_DEF=args.layout,
                                  NETLIST_VERILOG=netlist))
@@ -227,7 +236,7 @@ def main():
                    POWER_SET_RC=os.path.abspath(args.set_rc), POWER_RC_RULES=os.path.abspath(args.rc_rules),
                    POWER_SAIF=traces[name][:-5] + "_pins.saif", POWER_JSON=os.path.join(work, f"{name}.json"),
                    **POWER_CORNER)
-        return run(["openroad", "-exit", "-no_splash", "-threads", "1", os.path.join(root, "scripts", "idle_power.tcl")],
+        return run([*layout_tool(), "-exit", "-no_splash", "-threads", "1", os.path.join(root, "scripts", "idle_power.tcl")],
                    os.path.join(work, f"{name}_power.log"), 1200, env=env, cwd=work)
 
     with ThreadPoolExecutor(max_workers=min(2, max(1, args.threads))) as pool:

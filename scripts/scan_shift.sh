@@ -31,7 +31,7 @@ done
 # Write the netlist of the layout
 say "netlist of $SCAN_DEF"
 if ! NETLIST_LEFS="$SCAN_LEFS" NETLIST_DEF="$SCAN_DEF" NETLIST_VERILOG="$work/colobus_spg.v" \
-    timeout 300 openroad -exit -no_splash -threads 1 scripts/def_netlist.tcl > "$work/netlist.log" 2>&1; then
+    timeout 300 "${LAYOUT_TOOL:?LAYOUT_TOOL is not set}" -exit -no_splash -threads 1 scripts/def_netlist.tcl > "$work/netlist.log" 2>&1; then
     tail -5 "$work/netlist.log"
     finish FAIL "no netlist"
 fi
