@@ -59,6 +59,13 @@ def cut_chain(text):
     flop = None
     for _ in range(CUT_AFTER):
         following = [instance for instance, pin in members[net] if pin == "SCD"]
+        # Pass through a port buffer or a hold buffer on the way to the first flip-flop
+        while not following:
+            buffers = [instance for instance, pin in members[net] if pin == "A" and (instance, "X") in net_of]
+            if len(buffers) != 1:
+                break
+            net = net_of[(buffers[0], "X")]
+            following = [instance for instance, pin in members[net] if pin == "SCD"]
         if len(following) != 1:
             break
         flop = following[0]
