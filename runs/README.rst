@@ -72,3 +72,21 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 2
      - 0
      - 2.404 (46.7%)
+   * - r07_core_at_52
+     - 29adcc5
+     - detailed route
+     - -0.377 placed, +0.669 at global route
+     - -1.540 placed, 0 routed
+     - +0.059
+     - 12, then 0
+     - 0
+     - 2.283 (51.7%)
+   * - r08_signoff_at_52
+     - 29adcc5
+     - whole sign-off
+     - +0.557
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.283 (51.7%)

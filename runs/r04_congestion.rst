@@ -57,4 +57,4 @@ Fixes, each judged at global route:
 To reach the last two rows the core was also enlarged, from 2.284 to 2.404
 mm2, so that the northern bands hold their cells at 70% after growth. That
 took starting utilization from 52% to 46.7%, below the specification's
-target, and r06 takes it back.
+target, and r07 takes it back.

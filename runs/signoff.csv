@@ -1,0 +1,18 @@
+name,figure,value
+colobus_spg,bench_burst_cycles,77873
+colobus_spg,bench_burst_end_ns,649821
+colobus_spg,bench_burst_start_ns,913.464
+colobus_spg,bench_idle_end_ns,684822
+colobus_spg,cell_area_um2,649258
+colobus_spg,core_area_um2,2.28319e+06
+colobus_spg,die_area_um2,2.3875e+06
+colobus_spg,excepted_endpoints,9364
+colobus_spg,exceptions,13
+colobus_spg,hold_slack_ns,0.058987
+colobus_spg,max_delays_ns,8.333
+colobus_spg,period_ns,8.333
+colobus_spg,power_mw,78.49
+colobus_spg,setup_slack_ns,0.557305
+colobus_spg,synth_cells,35293
+colobus_spg,timed_endpoints,29209
+colobus_spg,wire_length_um,2.3418e+06
