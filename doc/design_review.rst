@@ -23,10 +23,12 @@ runs/.
        fill 41.7% of the free area instead of 52%.
      - high
      - The core is derived from the synthesized area at 52%, the channel is
-       the core width less 1,569 um, the transform sits in the lane band, and
-       the output stage and control sit in the middle of the south macro row.
-     - The floorplan check in CI (utilization at the placement start), and the
-       outline stated at RTL freeze.
+       the core width less 1,569 um, the transform sits with the loader
+       between the raw rows and in the channel below them, and the output
+       stage and control sit in the middle of the south macro row.
+     - The floorplan check in CI (51.7% at the placement start), run r07
+       (routed at 52% with no overflow), and the outline stated at RTL
+       freeze in the plan.
    * - R2
      - The 512-word macros read in 6.4 to 6.7 ns at the slow corner, 7.25 ns
        aged, leaving about 0.5 ns before a scan flip-flop's setup. With the
@@ -121,9 +123,11 @@ runs/.
        320-bit write row did not fit a narrowed channel either.
      - medium
      - The lane array holds and rounds the sums and sends one 32-bit entry a
-       cycle, and the transform sits in the lane band, so only a 40-bit pair
-       crosses from the loader band.
-     - Global-route congestion of every routed run (r04 and later).
+       cycle. The transform's reads and fold sit with the loader, and its row
+       register beside the bin rows, so only the folded sample crosses
+       between the bands.
+     - Global-route congestion of every routed run (r04 and later); r07 ends
+       global routing with no overflow at 52%.
    * - R12
      - Drops add across levels, so a block that takes all 2.5% leaves the
        chip's grid none.

@@ -12,29 +12,30 @@ and power the block. The ports' behaviour is in the interface specification
 Views
 -----
 
-``make handoff`` builds, under build/colobus_spg/handoff/:
+Built today:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-   * - layout
-     - colobus_spg.gds
-   * - abstract
-     - colobus_spg.lef
-   * - timing, one file a corner
-     - colobus_spg_<corner>.lib
-   * - scan netlist
-     - colobus_spg.v
-   * - parasitics
-     - colobus_spg_<corner>.spef
+     - where
+   * - layout, merged GDS
+     - build/colobus_spg/final.gds (``make gds``)
+   * - placed and routed DEF, with the pin positions
+     - build/colobus_spg/final.def
+   * - netlist
+     - build/colobus_spg/synth.v, and the routed netlist in the DEF
+   * - parasitics, one file a corner
+     - written by the whole sign-off run under build/signoff/colobus_spg/
    * - constraints, one file a mode
-     - colobus_spg_func.sdc, colobus_spg_shift.sdc
-   * - pin order
-     - colobus_spg_pins.csv
-   * - clock trunk report
-     - colobus_spg_trunks.csv
+     - flow/constraints/colobus_spg_func.sdc and colobus_spg_shift.sdc
+   * - clock trunk segments
+     - ``make trunk-report``
+
+Not built yet: the abstract (LEF), the per-corner timing views (Liberty,
+each to be written in a session of its own, so that the fast view does not
+take the slow corner's delays), and the pin order as a file. These are an
+open item of the README.
 
 Pins
 ----
@@ -63,8 +64,8 @@ Pins
      -
 
 The floorplan script places the pins from the bands' positions, so their
-offsets follow the outline. The pin order file lists each pin's edge and
-offset as placed. clk sits at the middle of the south edge.
+offsets follow the outline. The routed DEF gives each pin's edge and offset as
+placed. clk sits at the middle of the south edge.
 
 Clocks and resets
 -----------------

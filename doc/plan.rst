@@ -395,3 +395,20 @@ Budgets
      - about 2.0 to 2.3 ns estimated, of 3.0 ns
    * - IR drop
      - 2.5% per rail
+
+Outline and RTL freeze
+----------------------
+
+The outline is fixed from the frozen RTL's synthesized area (run r07 of
+runs/, commit 29adcc5). With scan flip-flops the standard cells take
+587,971 um2, so at 52% starting utilization and 1.25:1 the core is
+1687.20 x 1353.24 um (2.283 mm2, snapped to sites and rows; 51.7% as
+placed). With margins of 24 um at the sides and 11.34 um at the bottom and top,
+the die is 1735.20 x 1375.92 um
+(die_area_um2 2,387,500), and the channel between the macros of a row is
+118.2 um.
+
+The RTL is frozen at commit db8de0a, the last change that the reports
+called for (the ring's discard-count synchronizers reset by ring_rst_n).
+From then on an RTL change needs a reason from a report, a review finding or
+a failing test, and runs/ records it.
