@@ -51,6 +51,8 @@ own-routed: $(DESIGN_OUT)/final.def
 REPORT_ENV = REPORT_DEF=$(DESIGN_OUT)/final.def REPORT_LEFS="$(SYNTH_LEFS)" REPORT_LIBS="$(SYNTH_LIBS)" \
     REPORT_SDC=$(FLOW_SDC) REPORT_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT_DIR=$(DESIGN_OUT)/reports
 LAYOUT_RUN = $(CHECK_PNR)
+# OpenROAD runs the steps that scale the extracted RC to a corner, which the layout tool lacks
+OPENROAD_RUN = openroad -exit -no_splash -threads $(FLOW_THREADS)
 
 .PHONY: clock-report trunk-report picture
 
@@ -59,11 +61,35 @@ $(DESIGN_OUT)/final.def $(DESIGN_OUT)/final.gds:
 
 # Check clock insertion, skew and SRAM capture skew at the slow corner
 clock-report: $(DESIGN_OUT)/final.def
-	$(REPORT_ENV) $(LAYOUT_RUN) scripts/clock_report.tcl
+	$(REPORT_ENV) $(OPENROAD_RUN) scripts/clock_report.tcl
 
 # Check that the clock trunks run on Metal4 and Metal5 at double width
 trunk-report: $(DESIGN_OUT)/final.def
 	$(REPORT_ENV) $(LAYOUT_RUN) scripts/trunk_report.tcl
+
+# Hand-off views of the routed block, each timing corner in a session of its own
+HANDOFF_DIR := $(DESIGN_OUT)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C:1.12 typ_1p20V_25C:typ_1p20V_25C:1.0 fast_1p32V_m40C:fast_1p32V_m55C:0.88
+
+.PHONY: handoff
+handoff: $(DESIGN_OUT)/final.def $(DESIGN_OUT)/final.gds
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	HANDOFF_VIEW=layout HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(DESIGN_OUT)/final.def HANDOFF_LEFS="$(SYNTH_LEFS)" \
+	    $(LAYOUT_RUN) scripts/handoff.tcl > $(HANDOFF_DIR)/layout.log 2>&1 || { tail -5 $(HANDOFF_DIR)/layout.log; exit 1; }
+	@for entry in $(HANDOFF_CORNERS); do \
+	    corner=$${entry%%:*}; rest=$${entry#*:}; sram=$${rest%%:*}; factor=$${rest#*:}; \
+	    libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$$sram.lib)"; \
+	    HANDOFF_VIEW=timing HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_RC_FACTOR=$$factor \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(DESIGN_OUT)/final.def HANDOFF_LEFS="$(SYNTH_LEFS)" \
+	    HANDOFF_SDC=$(abspath flow/constraints/colobus_spg_func.sdc) HANDOFF_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(OPENROAD_RUN) scripts/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	    grep "^handoff:" $(HANDOFF_DIR)/$$corner.log; \
+	done
+	cp $(DESIGN_OUT)/final.gds $(HANDOFF_DIR)/colobus_spg.gds
+	cp flow/constraints/colobus_spg_func.sdc flow/constraints/colobus_spg_shift.sdc $(HANDOFF_DIR)/
+	@grep "^handoff:" $(HANDOFF_DIR)/layout.log
+	@ls $(HANDOFF_DIR)
 
 # Draw the routed layout
 picture: doc/layout.png
