@@ -32,10 +32,12 @@ Built today:
    * - clock trunk segments
      - ``make trunk-report``
 
-Not built yet: the abstract (LEF), the per-corner timing views (Liberty,
-each to be written in a session of its own, so that the fast view does not
-take the slow corner's delays), and the pin order as a file. These are an
-open item of the README.
+``make handoff`` writes, under build/colobus_spg/handoff/, the GDS, the
+abstract (colobus_spg.lef), the routed netlist, the pin table
+(colobus_spg_pins.csv: edge, layer and centre of each pin), both mode SDCs,
+and for each corner its SPEF and timing view (colobus_spg_<corner>.lib), each
+corner in a session of its own and without the block's port drivers. These
+views were built once and are not yet checked against a chip-level run.
 
 Pins
 ----

@@ -54,8 +54,12 @@ with a 2.283 mm2 core. The last whole sign-off (r08) ends SIGNOFF OPEN with
   16,673 compare points, in the lanes' product registers, are matched over
   20,000 random cycles rather than proved (r08).
 * DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
-* The hand-off abstract (LEF), per-corner timing views and a pin-order file
-  are not built yet (doc/integration.rst, section Views).
+* The hand-off views (`make handoff`) were built once and are not yet
+  checked against a chip-level run (doc/integration.rst, section Views).
+* `make signoff` from a clean checkout reached SIGNOFF OPEN with 29 checks
+  passed, record included, and mutants open; in that run the own clock
+  report failed on the layout tool, which lacks the RC scaling it uses, and
+  it now runs on OpenROAD (passing on the same layout).
 * The idle-power check reads 3.5% with the layout tool's power report and
   4.4% with OpenROAD's; the 30% difference in sequential power is not
   explained. Both are under the 15% limit.
