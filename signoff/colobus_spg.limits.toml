@@ -84,3 +84,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_burst_cycles"
 max = 81000
+
+# Outline fixed at RTL freeze: die 1735.20 x 1375.92 um, 52% starting utilization at about 1.25:1
+[[goal]]
+figure = "die_area_um2"
+min = 2387000
+max = 2388000
