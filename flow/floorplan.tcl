@@ -239,52 +239,57 @@ set die_lx [expr {double([$die xMin]) / $dbu}]
 set die_ly [expr {double([$die yMin]) / $dbu}]
 set die_ux [expr {double([$die xMax]) / $dbu}]
 
-# Put the response link on the west edge beside the loader band
-set response_pins [list resp_valid resp_last resp_ready]
-for {set bit 0} {$bit < 40} {incr bit} {
-    lappend response_pins "resp_data\[$bit\]"
+# Read the pin order, which the hand-off view check reads too
+set pin_edges [dict create west {} east {} south {}]
+set pin_layers [dict create]
+set pin_file [open [file join [file dirname [info script]] colobus_spg.pins]]
+foreach line [split [read $pin_file] "\n"] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+        continue
+    }
+    lassign $line edge layer name
+    if {![dict exists $pin_edges $edge] || [llength $line] != 3} {
+        error "floorplan: cannot read pin order line '$line'"
+    }
+    dict lappend pin_edges $edge $name
+    dict set pin_layers $edge $layer
 }
+close $pin_file
+set port_count [llength [[ord::get_db_block] getBTerms]]
+set listed [expr {[llength [dict get $pin_edges west]] + [llength [dict get $pin_edges east]] + [llength [dict get $pin_edges south]]}]
+if {$listed != $port_count} {
+    error "floorplan: the pin order lists $listed ports, the design has $port_count"
+}
+
+# Put the response link on the west edge beside the loader band
 set loader_center [expr {($row1_y + $row2_y + $raw_height) / 2.0}]
-place_column $response_pins Metal3 $die_lx $loader_center 1.26
+place_column [dict get $pin_edges west] [dict get $pin_layers west] $die_lx $loader_center 1.26
 
 # Put the solver link on the east edge beside the slice band
-set solver_pins [list sol_valid sol_ready]
-for {set bit 0} {$bit < 5} {incr bit} {
-    lappend solver_pins "sol_bin\[$bit\]"
-}
-for {set bit 0} {$bit < 8} {incr bit} {
-    lappend solver_pins "sol_index\[$bit\]"
-}
-for {set bit 0} {$bit < 32} {incr bit} {
-    lappend solver_pins "sol_data\[$bit\]"
-}
 set slice_center [expr {($row4_y + $row5_y + $raw_height) / 2.0}]
-place_column $solver_pins Metal3 $die_ux $slice_center 0.84
+place_column [dict get $pin_edges east] [dict get $pin_layers east] $die_ux $slice_center 0.84
 
 # Put clock, reset, ring and scan on the south edge, clk in the middle
-set west_pins [list rst_n test_mode scan_en]
-for {set chain 8} {$chain >= 0} {incr chain -1} {
-    lappend west_pins "scan_in\[$chain\]"
-}
-set east_pins [list ring_clk ring_rst_n ring_in ring_shift ring_update ring_out]
-for {set chain 0} {$chain < 9} {incr chain} {
-    lappend east_pins "scan_out\[$chain\]"
-}
+set south_pins [dict get $pin_edges south]
+set south_layer [dict get $pin_layers south]
+set clk_index [lsearch -exact $south_pins clk]
+set west_pins [lreverse [lrange $south_pins 0 [expr {$clk_index - 1}]]]
+set east_pins [lrange $south_pins [expr {$clk_index + 1}] end]
 set middle_x1 [expr {$west_x + $raw_width + 10.0}]
 set middle_x2 [expr {$reorder_x - 10.0}]
 set clk_x [expr {($core_lx + $core_ux) / 2.0}]
 set clk_x [expr {max($middle_x1 + [llength $west_pins] * 4.8, min($middle_x2 - [llength $east_pins] * 4.8, $clk_x))}]
 set clk_x [expr {floor($clk_x / 0.48) * 0.48}]
-place_pin -pin_name clk -layer Metal2 -location [list $clk_x $die_ly] -force_to_die_boundary
+place_pin -pin_name clk -layer $south_layer -location [list $clk_x $die_ly] -force_to_die_boundary
 set x $clk_x
 foreach name $west_pins {
     set x [expr {$x - 4.8}]
-    place_pin -pin_name $name -layer Metal2 -location [list $x $die_ly] -force_to_die_boundary
+    place_pin -pin_name $name -layer $south_layer -location [list $x $die_ly] -force_to_die_boundary
 }
 set x $clk_x
 foreach name $east_pins {
     set x [expr {$x + 4.8}]
-    place_pin -pin_name $name -layer Metal2 -location [list $x $die_ly] -force_to_die_boundary
+    place_pin -pin_name $name -layer $south_layer -location [list $x $die_ly] -force_to_die_boundary
 }
 puts [format "floorplan: clk pin at x %.2f of a %.2f um die" $clk_x [expr {$die_ux - $die_lx}]]
 
