@@ -93,7 +93,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(RESULTS)/constraints.sha256
 # Each stage keeps the hash of its scripts beside its database. ORFS then redoes the dropped
 # stage and, by its own dates, every later one.
 STAGE_SCRIPTS := \
-    2_1_floorplan.odb:config.mk,core_size.tcl,floorplan.tcl,scan_replace.tcl,regions.tcl,make_tracks.tcl,fastroute.tcl \
+    2_1_floorplan.odb:config.mk,core_size.tcl,floorplan.tcl,colobus_spg.pins,scan_replace.tcl,regions.tcl,make_tracks.tcl,fastroute.tcl \
     2_3_floorplan_tapcell.odb:tapcell.tcl \
     2_4_floorplan_pdn.odb:pdn.tcl \
     3_3_place_gp.odb:global_place_start.tcl,global_place_finish.tcl,scan_stitch.tcl,scan_procs.tcl,fanout_tree.tcl,reset_tree.tcl \
