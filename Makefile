@@ -10,6 +10,14 @@ synth: flow-synth
 # Count cells at LANES 8, 9 and 10
 synth-counts: flow-synth-counts
 
+# Count cells by unit, with the units kept apart in a synthesis of their own
+.PHONY: synth-units cell-census
+synth-units: flow-synth-units
+
+# Count the cells that placement and routing add, by the step that adds them
+cell-census: flow-ci $(DESIGN_OUT)/final.def
+	python3 scripts/cell_census.py --synth $(SYNTH_NETLIST) $(PLACED_DEF) $(DESIGN_OUT)/final.def
+
 # Lay out through the floorplan and the power grid
 floorplan: flow-floorplan
 

@@ -12,8 +12,8 @@ carrier.
 
 The block is one flat level on IHP SG13G2 at a 120 MHz main clock, closed to
 the long-life grade (15 years at 125 C): aging derates, tight transition
-limits and double-width clock trunks. It holds about 31,000 standard cells
-and ten SRAM macros. This plan is the specification of the design with its
+limits and double-width clock trunks. It holds about 40,000 standard cells
+as placed and ten SRAM macros (see Size). This plan is the specification of the design with its
 floorplan and clocking. The ports, registers and cycle-level behaviour are in
 the interface specification (doc/interface.rst), which this plan does not
 repeat.
@@ -377,7 +377,8 @@ Budgets
    * - budget
      - figure
    * - standard cells
-     - about 31,000 as placed, lanes about three quarters
+     - about 40,000 as placed and 43,000 routed without fill, lanes about
+       three quarters of the synthesized logic (see Size)
    * - macro area
      - 1.146 mm2
    * - standard-cell area
@@ -395,6 +396,117 @@ Budgets
      - about 2.0 to 2.3 ns estimated, of 3.0 ns
    * - IR drop
      - 2.5% per rail
+
+Size
+----
+
+The first estimate was about 31,000 standard cells as placed. At LANES = 8,
+the smallest lane count allowed, the frozen RTL synthesizes to 35,293
+standard cells and places at 40,167 (run r07, commit 29adcc5), so the
+planned size is corrected to about 40,000 cells as placed. The function is
+the one specified, with nothing added or left out to reach a figure. The
+limit of 62,000 cells in the sign-off settings is the ceiling on synthesized
+cells, set at twice the first estimate to catch a runaway synthesis, so it
+stays as it is.
+
+By unit, from a synthesis with the units kept apart (``make synth-units``,
+run r12). Optimization stops at the unit borders there, so the total is 2.3%
+above the flat synthesis that the layout uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - standard cells
+     - of which buffers and ties
+     - SRAMs
+   * - lane array, 8 lanes of 3,145 to 3,219 cells
+     - 25,446
+     - 1,635
+     -
+   * - lane array, entry broadcast, scaling and drain
+     - 1,484
+     - 184
+     -
+   * - transform
+     - 3,052
+     - 61
+     -
+   * - loader
+     - 2,527
+     - 222
+     -
+   * - output stage
+     - 921
+     - 53
+     - 1
+   * - bin buffer
+     - 499
+     - 150
+     - 5
+   * - raw store
+     - 487
+     - 160
+     - 4
+   * - control
+     - 469
+     - 17
+     -
+   * - ring
+     - 266
+     - 11
+     -
+   * - top level (clock gates, synchronizers, port ties)
+     - 944
+     - 286
+     -
+   * - total
+     - 36,095
+     - 2,779
+     - 10
+
+The layout starts from the flat synthesis (35,293 cells, of which 2,916
+buffers and 11 ties) and removes the buffers at the floorplan. Scan swaps
+each of the 4,646 flip-flops for its scan twin in place, so it adds no cells
+of its own. What the layout adds is counted by ``make cell-census``, by the
+names that each step gives its cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - placed (r07)
+     - routed (r08)
+   * - synthesized logic
+     - 32,127
+     - 31,833
+   * - SRAM tie cells, shared up to 8 pins each
+     - 300
+     - 300
+   * - port buffers
+     - 115
+     - 115
+   * - reset and scan-enable trees
+     - 1,650
+     - 1,320
+   * - fanout and slew buffers
+     - 947
+     - 933
+   * - timing repair
+     - 5,028
+     - 5,322
+   * - clock tree
+     -
+     - 1,215
+   * - hold buffers
+     -
+     - 1,719
+   * - standard cells
+     - 40,167
+     - 42,757
+
+Timing repair during placement is the largest addition, and the first
+estimate did not count it.
 
 Outline and RTL freeze
 ----------------------
