@@ -62,6 +62,23 @@ flow-synth-counts: $(foreach lanes,8 9 10,$(call synth_dir,$(lanes))/colobus_spg
 	@head -1 $(FLOW_BUILD)/synth/lanes8/synth_counts.txt
 	@for lanes in 8 9 10; do tail -1 $(FLOW_BUILD)/synth/lanes$$lanes/synth_counts.txt; done
 
+# Count cells by unit at LANES, with the units kept apart
+# The layout's netlist is flat; this count is only for the plan's size table.
+SYNTH_UNITS := spg_lane spg_lane_array spg_loader spg_raw_store spg_transform spg_bin_buffer spg_output spg_ring spg_control
+UNITS_DIR := $(FLOW_BUILD)/synth/units$(LANES)
+
+.PHONY: flow-synth-units
+flow-synth-units:
+	@mkdir -p $(UNITS_DIR)
+	@echo "flow: synthesizing LANES=$(LANES) with the units kept into $(UNITS_DIR)"
+	@SYNTH_TOP=colobus_spg SYNTH_PARAMS="LANES=$(LANES)" SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(FLOW_SDC) SYNTH_KEEP="$(SYNTH_UNITS)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$(abspath $(UNITS_DIR))/colobus_spg.v SYNTH_REPORTS=$(abspath $(UNITS_DIR)) \
+	$(GATESYN) $(FLOW_TOOLS)/synth.tcl > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	@grep "^synth:" $(UNITS_DIR)/synth.log | tail -1
+	@python3 scripts/unit_counts.py $(UNITS_DIR)/colobus_spg.v --top colobus_spg
+
 # Layout through ORFS
 # make -o tells ORFS that its own synthesis results are current, so it never runs Yosys, and
 # that the global route scripts are old, so only their stamp below redoes that stage.

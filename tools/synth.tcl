@@ -29,6 +29,11 @@ foreach parameter [need SYNTH_PARAMS] {
 }
 read_rtl -top $top -ignore_assertions {*}$parameters {*}[need SYNTH_FILES]
 
+# Keep the units apart for a count by unit
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
+
 # Keep every register of the source
 # Registers that are constant or equal from reset on would else be dropped or joined, and the
 # register-by-register check against the RTL cannot follow that.
