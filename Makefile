@@ -102,8 +102,8 @@ handoff: $(DESIGN_OUT)/final.def $(DESIGN_OUT)/final.gds
 # Draw the routed layout
 picture: doc/layout.png
 
-doc/layout.png: $(DESIGN_OUT)/final.gds scripts/layout_picture.py
-	klayout -zz -rd gds=$(DESIGN_OUT)/final.gds -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@ -rd width=800 \
+doc/layout.png: $(DESIGN_OUT)/final.def scripts/layout_picture.py
+	klayout -zz -rd def_file=$(DESIGN_OUT)/final.def -rd lefs="$(SYNTH_LEFS)" -rd png=$@ -rd image_width=560 \
 	    -r scripts/layout_picture.py
 
 # CI checks
