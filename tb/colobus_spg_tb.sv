@@ -338,14 +338,22 @@ module colobus_spg_tb;
   logic [44:0] sol_held_value = '0;
   int sol_wait_cycles = 0;
   int ready_low_cycles = 0;
+  bit link_open = 1'b1;
+  logic resp_valid_before = 1'b0;
+  logic [44:0] sol_before = '0;
+  bit sol_cleared = 1'b0;
+
+  always @(negedge rst_n) sol_cleared = 1'b1;
 
   always @(posedge clk) begin
     resp_fire <= rst_n && resp_valid && resp_ready === 1'b1;
     if (rst_n && resp_valid && resp_ready === 1'b1) beats_taken <= beats_taken + 1;
+    resp_valid_before <= rst_n && resp_valid;
 
     // Check outputs in reset
     if (!rst_n) begin
       in_burst <= 1'b0;
+      link_open <= 1'b1;
       edges_since_release <= 0;
       if (clk_checks_on && (resp_ready !== 1'b0 || sol_valid !== 1'b0))
         fail($sformatf("resp_ready %b sol_valid %b while rst_n is low", resp_ready, sol_valid));
@@ -354,11 +362,27 @@ module colobus_spg_tb;
       if (clk_checks_on && edges_since_release < 6 && resp_ready !== 1'b0)
         fail($sformatf("resp_ready high at edge %0d after the rst_n release", edges_since_release + 1));
 
-      // Check full rate inside a burst
-      if (clk_checks_on && resp_valid && in_burst && resp_ready !== 1'b1) fail("resp_ready low inside a burst");
-      if (resp_valid && resp_ready === 1'b1) in_burst <= !resp_last;
+      // Check full rate inside a burst, with or without a beat offered
+      if (clk_checks_on && in_burst && resp_ready !== 1'b1)
+        fail($sformatf("resp_ready low inside a burst, resp_valid %b", resp_valid));
+
+      // Check that resp_ready wakes between bursts only after resp_valid
+      if (clk_checks_on && !link_open && resp_ready === 1'b1 && !resp_valid_before)
+        fail("resp_ready high between bursts after a cycle with resp_valid low");
+      if (resp_valid && resp_ready === 1'b1) begin
+        in_burst <= !resp_last;
+        link_open <= !resp_last;
+      end
       ready_low_cycles <= resp_valid && resp_ready !== 1'b1 ? ready_low_cycles + 1 : 0;
     end
+
+    // Check that the entry fields hold while sol_valid is low, and read zero after a reset
+    if (clk_checks_on && sol_valid !== 1'b1 &&
+        {sol_bin, sol_index, sol_data} !== (sol_cleared || !rst_n ? 45'd0 : sol_before))
+      fail($sformatf("sol_valid low with %s, expected %s", entry_text({sol_bin, sol_index, sol_data}),
+                     entry_text(sol_cleared || !rst_n ? 45'd0 : sol_before)));
+    sol_before <= {sol_bin, sol_index, sol_data};
+    sol_cleared = 1'b0;
 
     // Check offered entries hold
     if (clk_checks_on && rst_n && sol_held &&
@@ -390,6 +414,111 @@ module colobus_spg_tb;
     ring_out_at_edge <= ring_out;
     if (ring_checks_on && $isunknown(ring_out)) fail("ring_out is unknown");
   end
+
+  // Probes on the macros, the root-level clock gates and the lanes
+
+  localparam int LANES = 8;
+  localparam int MACROS = 10;
+  localparam int GATES = 6;
+
+  // The output gate's enable falls at the edge after the one that takes the last entry, and the other gates
+  // have closed by then, so every enable reads low from the second edge on.
+  localparam int GATES_SHUT_EDGE = 2;
+
+  string macro_kind [$];
+  string macro_path [$];
+  longint macro_enables [$];
+  string gate_path [$];
+  realtime gate_last_open [$];
+  string lane_path [$];
+  int lane_passes [$];
+  int array_lanes = -1;
+  int pass_rows = 0;  // 0 where bursts of several antenna counts mix
+  realtime gates_shut_from = -1.0;
+  realtime gates_shut_to = -1.0;
+
+  function automatic int add_macro(string kind, string path);
+    macro_kind.push_back(kind);
+    macro_path.push_back(path);
+    macro_enables.push_back(0);
+    return macro_path.size() - 1;
+  endfunction
+
+  function automatic void macro_edge(int number, logic enable);
+    if (clk_checks_on && enable !== 1'b0) macro_enables[number]++;
+  endfunction
+
+  function automatic int add_gate(string path);
+    gate_path.push_back(path);
+    gate_last_open.push_back(-1.0);
+    return gate_path.size() - 1;
+  endfunction
+
+  function automatic void gate_edge(int number, logic enable);
+    if (!clk_checks_on || enable === 1'b0) return;
+    gate_last_open[number] = $realtime;
+    if ($realtime >= gates_shut_from && $realtime <= gates_shut_to)
+      fail($sformatf("clock gate %s has its enable at %b in the idle stretch", gate_path[number], enable));
+  endfunction
+
+  function automatic int add_lane(string path);
+    lane_path.push_back(path);
+    lane_passes.push_back(0);
+    return lane_path.size() - 1;
+  endfunction
+
+  function automatic void add_array(int lanes);
+    array_lanes = lanes;
+  endfunction
+
+  // Check each pass: it starts on a row and takes 16 A rows
+  function automatic void lane_bubble(int number);
+    fail($sformatf("lane %s began a pass on a bubble", lane_path[number]));
+  endfunction
+
+  function automatic void lane_pass(int number, bit started, int rows);
+    lane_passes[number]++;
+    if (!started)
+      fail($sformatf("lane %s loaded its hold register with no first row since reset", lane_path[number]));
+    else if (pass_rows > 0 ? rows != pass_rows : rows % 16 != 0 || rows < 16 || rows > 128)
+      fail($sformatf("lane %s accumulated %0d rows in a pass, expected %s", lane_path[number], rows,
+                     pass_rows > 0 ? $sformatf("%0d", pass_rows) : "16 A"));
+  endfunction
+
+  function automatic void check_probes();
+    if (macro_path.size() != MACROS) fail($sformatf("%0d SRAM macros probed, expected %0d", macro_path.size(), MACROS));
+    if (gate_path.size() != GATES) fail($sformatf("%0d clock gates probed, expected %0d", gate_path.size(), GATES));
+    if (array_lanes < 0)
+      note("no spg_lane_array in this build, as in a flattened netlist, so pass lengths were not checked");
+    else if (array_lanes != LANES || lane_path.size() != LANES)
+      fail($sformatf("%0d lanes probed in an array of %0d, expected %0d", lane_path.size(), array_lanes, LANES));
+  endfunction
+
+  // Check each macro's enabled cycles and each lane's passes over a whole burst and the idle stretch after it
+  function automatic void check_burst_activity(int id);
+    int codes = codes_of(case_config[id]);
+    int antennas = antennas_of(case_config[id]);
+    int entries = codes * (codes + 1) / 2;
+    int passes = (entries + LANES - 1) / LANES;
+    longint expected;
+    foreach (macro_path[n]) begin
+      // Each word or row is written once and read once in each bin or pass, and a raw bank holds two antennas
+      case (macro_kind[n])
+        "raw store": expected = (1 + 32) * 16 * codes * antennas / 4;
+        "bin buffer": expected = 32 * (1 + passes) * 16 * antennas;
+        default: expected = 32 * 2 * entries;
+      endcase
+      note($sformatf("%s macro %s: %0d enabled cycles", macro_kind[n], macro_path[n], macro_enables[n]));
+      if (macro_enables[n] != expected)
+        fail($sformatf("%s macro %s enabled in %0d cycles, expected %0d", macro_kind[n], macro_path[n],
+                       macro_enables[n], expected));
+    end
+    foreach (lane_path[n])
+      if (lane_passes[n] != 32 * passes)
+        fail($sformatf("lane %s took %0d passes, expected %0d", lane_path[n], lane_passes[n], 32 * passes));
+    if (lane_path.size() != 0)
+      note($sformatf("%0d lanes each took %0d passes of %0d rows", lane_path.size(), 32 * passes, pass_rows));
+  endfunction
 
   // Solver
 
@@ -689,6 +818,7 @@ module colobus_spg_tb;
   task automatic test_workload();
     int id = load_case("workload");
     longint burst_cycles;
+    pass_rows = 16 * antennas_of(case_config[id]);
     start_up();
     send_burst(id);
     wait_drained(200000);
@@ -698,8 +828,15 @@ module colobus_spg_tb;
     $display("FIGURE burst_end_ns %0.3f", last_entry_time);
     if (burst_cycles > 81000) fail($sformatf("burst took %0d cycles, over 81000", burst_cycles));
     note("idle with the clock running");
+    gates_shut_from = last_entry_time + (GATES_SHUT_EDGE - 0.5) * clk_period_ns;
+    gates_shut_to = 1.0e12;
     steps(4200);
+    gates_shut_to = $realtime;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
+    foreach (gate_path[n])
+      note($sformatf("clock gate %s: enable last high %0d edges after the last entry", gate_path[n],
+                     $rtoi((gate_last_open[n] - last_entry_time) / clk_period_ns + 0.5)));
+    check_burst_activity(id);
     check_discards();
   endtask
 
@@ -1062,6 +1199,7 @@ module colobus_spg_tb;
   // K=16, A=1 with random solver stalls
   task automatic test_a1k16();
     int id = load_case("k16a1");
+    pass_rows = 16 * antennas_of(case_config[id]);
     start_up();
     ring_write(case_config[id]);
     sol_ready_percent = 45;
@@ -1156,6 +1294,7 @@ module colobus_spg_tb;
     // Wait for stray entries
     wait_drained(400000);
     steps(200);
+    check_probes();
     note($sformatf("%0d bursts checked, %0d entries, %0d errors", bursts_checked, entries_taken, error_count));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in %s", error_count, test_name);
