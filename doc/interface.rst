@@ -210,6 +210,16 @@ It may also be low for a few cycles at other times. Once a burst's first beat
 has been taken, the block can take one beat every cycle up to the burst's
 end. Dropped beats (after rst_n, or in a long burst) are taken at full rate.
 
+resp_ready follows these rules while resp_valid is low as well:
+
+* From a burst's first taken beat until its last, resp_ready stays high. It
+  also stays high while beats are dropped, through the rest of a long burst
+  and, after rst_n, from the moment the configuration copy is held.
+* Between bursts, resp_ready is high only in a cycle that follows one with
+  resp_valid high. It therefore falls one cycle after the estimator stops
+  offering beats, and it rises no earlier than one cycle after the next beat
+  is offered.
+
 Function
 --------
 
@@ -256,6 +266,10 @@ An entry is transferred at a rising clk edge where sol_valid and sol_ready are
 both high. Once sol_valid is high it stays high, with sol_data, sol_bin and
 sol_index unchanged, until the entry is taken. Only a reset of the clk domain
 withdraws an entry. sol_valid does not depend on sol_ready in the same cycle.
+
+While sol_valid is low, sol_data, sol_bin and sol_index keep the values of
+the entry offered last. A reset of the clk domain sets all three to zero, and
+they stay zero until the first entry after it.
 
 For each accepted well-formed burst the block sends bins 0 to 31 in order, and
 within a bin the entries e = 0 to E-1 in order, with sol_bin = k and sol_index

@@ -286,6 +286,88 @@ the link interfaces and the synchronizers stay on the free branch. Idle
 standard-cell power, with clk running between bursts, must be 15% or less of
 full load.
 
+Gate closing and macro activity
+-------------------------------
+
+The idle-power target rests on two rules. The raw store is read only on the
+transform's schedule, one word a cycle for each code below K while a bin is
+being read, so a raw bank is never enabled while the transform waits or is
+idle. Every root-level gate closes between bursts. Each enable is a register
+that control sets from the next state of the work its subtree does, so the
+gate opens one edge ahead of that work and closes once the work has left the
+subtree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - gate
+     - enable
+     - open while
+   * - u_cg_loader
+     - loader_enable
+     - the loader takes or writes a burst (from resp_ready rising to the last
+       pair written), or the transform runs a bin, whose reads the raw store
+       serves
+   * - u_cg_transform
+     - transform_enable
+     - a bin is transformed, from its start to its last row write
+   * - u_cg_bin
+     - bin_enable
+     - the transform runs or the lanes read, and two edges more, so the row
+       register captures the last read
+   * - u_cg_lanes_west
+     - west_enable
+     - the lanes read, for seven edges after the last read, and while the hold
+       registers drain toward the output stage
+   * - u_cg_lanes_east
+     - east_enable
+     - the lanes read a bin of more than LANES / 2 entries, and for seven
+       edges after the last read
+   * - u_cg_output
+     - output_enable
+     - the lane array or the output stage holds an entry
+
+At the end of a burst the loader and transform gates close together after
+bin 31's last row write, then the bin buffer, east and west gates close as
+the lanes finish bin 31, and the output gate closes last. Its enable falls
+at the edge after the one at which the solver takes the burst's last entry.
+From the second edge after that one, all six enables are low until the next
+burst's first beat is offered.
+
+In the workload run (K = 16, A = 8, LANES = 8, solver always ready) the
+enables were last high at these edges, counted from the edge that takes the
+last entry: loader and transform -2,579, bin buffer -154, east lanes -148,
+west lanes -138, output +1 (run r09_mutants, commit 120d0c0).
+
+A macro is enabled in a cycle when its A_MEN pin is high at an edge of its
+gated clock. At K = 16 and A = 8 each raw bank holds two antennas, so 512
+words that are each written once and then read once for every bin. The bin
+buffer's five slices share one port, which takes 16 A = 128 row writes a bin
+and 128 reads in each of ceil(136 / LANES) passes. The reorder macro takes
+each of the 136 entries of a bin once as a write and once as a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - enabled cycles a burst, LANES = 8
+   * - raw store bank
+     - 4
+     - 512 + 32 x 512 = 16,896
+   * - bin buffer slice
+     - 5
+     - 32 x (128 + 17 x 128) = 73,728
+   * - reorder
+     - 1
+     - 32 x (136 + 136) = 8,704
+
+The testbench's workload run counts each macro's enabled cycles over the
+burst and the 4,200 idle cycles after it, and checks every root-level enable
+low through those idle cycles from the second edge after the last entry. The
+counts above were confirmed there (r09_mutants, commit 120d0c0).
+
 Clock tree
 ----------
 
