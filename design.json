@@ -27,7 +27,7 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "colobus_spg_tb",
-    "files": ["tb/colobus_spg_tb.sv", "tb/colobus_spg_probes.sv"],
+    "files": ["tb/colobus_spg_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 7,

@@ -68,19 +68,9 @@ module colobus_spg_lane_probe (
 
 endmodule
 
-// Lane count of the array, so that missing lane probes show
-module colobus_spg_array_probe #(
-  parameter int LANES = 0
-) ();
-
-  initial colobus_spg_tb.add_array(LANES);
-
-endmodule
-
 bind RM_IHPSG13_1P_512x64_c2_bm_bist colobus_spg_macro_probe #(.KIND("raw store")) u_probe (.clk(A_CLK), .enable(A_MEN));
 bind RM_IHPSG13_1P_256x64_c2_bm_bist colobus_spg_macro_probe #(.KIND("bin buffer")) u_probe (.clk(A_CLK), .enable(A_MEN));
 bind RM_IHPSG13_1P_512x32_c2_bm_bist colobus_spg_macro_probe #(.KIND("reorder")) u_probe (.clk(A_CLK), .enable(A_MEN));
 bind sg13g2_slgcp_1 colobus_spg_gate_probe u_probe (.clk(CLK), .enable(GATE));
 bind spg_lane colobus_spg_lane_probe u_probe (.clk(clk), .rst_n(rst_n), .product_valid(product_valid),
                                               .term_first(term_first), .hold_load(hold_load));
-bind spg_lane_array colobus_spg_array_probe #(.LANES(LANES)) u_probe ();

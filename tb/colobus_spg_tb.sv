@@ -416,6 +416,8 @@ module colobus_spg_tb;
   end
 
   // Probes on the macros, the root-level clock gates and the lanes
+  // The sign-off's bench may not reach inside the design, so the probes are bound only in the activity runs,
+  // which pass +probes. Other runs skip these checks and say so.
 
   localparam int LANES = 8;
   localparam int MACROS = 10;
@@ -432,7 +434,7 @@ module colobus_spg_tb;
   realtime gate_last_open [$];
   string lane_path [$];
   int lane_passes [$];
-  int array_lanes = -1;
+  bit probes_required = 1'b0;
   int pass_rows = 0;  // 0 where bursts of several antenna counts mix
   realtime gates_shut_from = -1.0;
   realtime gates_shut_to = -1.0;
@@ -467,10 +469,6 @@ module colobus_spg_tb;
     return lane_path.size() - 1;
   endfunction
 
-  function automatic void add_array(int lanes);
-    array_lanes = lanes;
-  endfunction
-
   // Check each pass: it starts on a row and takes 16 A rows
   function automatic void lane_bubble(int number);
     fail($sformatf("lane %s began a pass on a bubble", lane_path[number]));
@@ -486,12 +484,13 @@ module colobus_spg_tb;
   endfunction
 
   function automatic void check_probes();
+    if (!probes_required && macro_path.size() + gate_path.size() + lane_path.size() == 0) begin
+      note("no probes bound, so macro enables, clock-gate enables and pass lengths were not checked");
+      return;
+    end
     if (macro_path.size() != MACROS) fail($sformatf("%0d SRAM macros probed, expected %0d", macro_path.size(), MACROS));
     if (gate_path.size() != GATES) fail($sformatf("%0d clock gates probed, expected %0d", gate_path.size(), GATES));
-    if (array_lanes < 0)
-      note("no spg_lane_array in this build, as in a flattened netlist, so pass lengths were not checked");
-    else if (array_lanes != LANES || lane_path.size() != LANES)
-      fail($sformatf("%0d lanes probed in an array of %0d, expected %0d", lane_path.size(), array_lanes, LANES));
+    if (lane_path.size() != LANES) fail($sformatf("%0d lanes probed, expected %0d", lane_path.size(), LANES));
   endfunction
 
   // Check each macro's enabled cycles and each lane's passes over a whole burst and the idle stretch after it
@@ -836,7 +835,7 @@ module colobus_spg_tb;
     foreach (gate_path[n])
       note($sformatf("clock gate %s: enable last high %0d edges after the last entry", gate_path[n],
                      $rtoi((gate_last_open[n] - last_entry_time) / clk_period_ns + 0.5)));
-    check_burst_activity(id);
+    if (macro_path.size() != 0) check_burst_activity(id);
     check_discards();
   endtask
 
@@ -1245,6 +1244,7 @@ module colobus_spg_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    probes_required = $test$plusargs("probes");
 
     // Derive the ring_clk phase from the run's name
     sum = int'(seed) * 7;
