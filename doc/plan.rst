@@ -338,7 +338,7 @@ burst's first beat is offered.
 In the workload run (K = 16, A = 8, LANES = 8, solver always ready) the
 enables were last high at these edges, counted from the edge that takes the
 last entry: loader and transform -2,579, bin buffer -154, east lanes -148,
-west lanes -138, output +1 (run r09_mutants, commit 120d0c0).
+west lanes -138, output +1 (run r09_mutants, commit 3a9c20e).
 
 A macro is enabled in a cycle when its A_MEN pin is high at an edge of its
 gated clock. At K = 16 and A = 8 each raw bank holds two antennas, so 512
@@ -363,10 +363,14 @@ each of the 136 entries of a bin once as a write and once as a read.
      - 1
      - 32 x (136 + 136) = 8,704
 
-The testbench's workload run counts each macro's enabled cycles over the
-burst and the 4,200 idle cycles after it, and checks every root-level enable
-low through those idle cycles from the second edge after the last entry. The
-counts above were confirmed there (r09_mutants, commit 120d0c0).
+The testbench checks both rules when probes are bound to the macros, the
+clock-gate cells and the lanes, which ``tb/activity_check.sh`` does for every
+run of the bench. The sign-off's bench may not reach inside the design, so
+its own runs leave these checks out. In the workload run the probes count
+each macro's enabled cycles over the burst and the 4,200 idle cycles after
+it, and see every root-level enable low through those idle cycles from the
+second edge after the last entry. The counts above were confirmed there (run
+r09_mutants, commit 3a9c20e).
 
 Clock tree
 ----------
