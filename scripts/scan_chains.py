@@ -2,6 +2,7 @@
 # Scan chains of a netlist
 
 import argparse
+import re
 import sys
 
 from verilog_netlist import Netlist, NetlistError, repeater
@@ -72,11 +73,21 @@ def trace(netlist, chain):
             fail(f"chain {chain} ends on {flop}, which drives no net")
 
 
+def netlist_name(text, name):
+    # Give an instance name as the netlist writes it, escaped where it needs to be
+    escaped = "\\" + name + " "
+    return escaped if escaped in text else name
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist")
     parser.add_argument("netlist")
     parser.add_argument("--plusargs", help="write the chain lengths here as +chain_lengths=L0,L1,...")
+    parser.add_argument("--break-chain", type=int, help="cut this chain in the middle in a copy of the netlist")
+    parser.add_argument("--damaged", help="where the copy with the cut chain goes")
     args = parser.parse_args()
+    if (args.break_chain is None) != (args.damaged is None):
+        fail("--break-chain and --damaged go together")
 
     try:
         netlist = Netlist(args.netlist)
@@ -92,6 +103,7 @@ def main():
     # Trace each chain from its input
     lengths = []
     owner = {}
+    members = []
     for chain in range(chains):
         flops, inversions = trace(netlist, chain)
         if not flops:
@@ -103,6 +115,7 @@ def main():
                 fail(f"{flop} is on chains {owner[flop]} and {chain}")
             owner[flop] = chain
         lengths.append(len(flops))
+        members.append(flops)
         print(f"scan_chains: chain {chain}, {len(flops)} flip-flops, {flops[0]} to {flops[-1]}")
 
     # Check that every scan flip-flop is on a chain
@@ -114,6 +127,21 @@ def main():
     if args.plusargs:
         with open(args.plusargs, "w") as out:
             out.write("+chain_lengths=" + ",".join(str(length) for length in lengths) + "\n")
+
+    # Tie the scan input of the chain's middle flip-flop low in the copy
+    if args.damaged:
+        if not 0 <= args.break_chain < chains:
+            fail(f"there is no chain {args.break_chain}")
+        flop = members[args.break_chain][len(members[args.break_chain]) // 2]
+        text = open(args.netlist).read()
+        pattern = re.compile(r"(^\s*\w+\s+" + re.escape(netlist_name(text, flop)) + r"\s*\([^;]*?\.SCD\()[^()]*(\))",
+                             re.M | re.S)
+        text, count = pattern.subn(r"\g<1>1'b0\g<2>", text, count=1)
+        if count != 1:
+            fail(f"the scan input of {flop} was not found")
+        with open(args.damaged, "w") as out:
+            out.write(text)
+        print(f"scan_chains: chain {args.break_chain} cut at {flop} in {args.damaged}")
 
 
 if __name__ == "__main__":
