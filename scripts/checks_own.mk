@@ -1,5 +1,7 @@
 # colobus_spg own checks of targets that sign-off does not measure
 
+include tools/gate_sim.mk
+
 CHECKS_BUILD ?= build/checks
 CHECKS_THREADS ?= 4
 CHECKS_SIGNOFF ?= signoff/colobus_spg.toml
@@ -13,13 +15,25 @@ CHECKS_SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
                      $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
 CHECKS_MODE_SDC = flow/constraints/colobus_spg_func.sdc
 
-.PHONY: scan-shift reset-outputs derate-check idle-power own-checks
+.PHONY: scan-shift scan-shift-selftest reset-outputs derate-check idle-power idle-power-selftest own-checks
 
 # Shift a pattern through every scan chain of the layout's netlist
 scan-shift:
 	@SCAN_DEF=$(CHECKS_DEF) SCAN_LEFS="$(SYNTH_LEFS)" SCAN_WORK=$(CHECKS_BUILD)/scan \
-	SCAN_LIBERTY=$(firstword $(CHECKS_TYPICAL_LIBS)) SCAN_SRAM_MODELS="$(CHECKS_SRAM_MODELS)" \
-	SCAN_THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh
+	SCAN_SRAM_MODELS="$(CHECKS_SRAM_MODELS)" scripts/scan_shift.sh
+
+# See the scan shift fail on a copy of the netlist with chain 3 cut
+scan-shift-selftest:
+	@mkdir -p $(CHECKS_BUILD)
+	@SCAN_DEF=$(CHECKS_DEF) SCAN_LEFS="$(SYNTH_LEFS)" SCAN_WORK=$(CHECKS_BUILD)/scan_cut \
+	SCAN_SRAM_MODELS="$(CHECKS_SRAM_MODELS)" SCAN_BREAK_CHAIN=3 scripts/scan_shift.sh \
+	    > $(CHECKS_BUILD)/scan_shift_cut.log 2>&1; \
+	code=$$?; grep "cut at\|ERROR chain 3\|^scan_shift: PASS\|^scan_shift: FAIL" $(CHECKS_BUILD)/scan_shift_cut.log | head -4; \
+	if [ $$code -ne 0 ] && grep -q "^scan_shift: ERROR chain 3 " $(CHECKS_BUILD)/scan_shift_cut.log; then \
+	    echo "scan-shift-selftest: PASS, the shift fails on the cut chain"; \
+	else \
+	    echo "scan-shift-selftest: FAIL, the shift did not fail on the cut chain"; exit 1; \
+	fi
 
 # Check that no control output of the RTL is unknown after reset
 reset-outputs:
@@ -32,11 +46,26 @@ derate-check:
 	    --work $(CHECKS_BUILD)/derate --threads $(CHECKS_THREADS)
 
 # Compare idle standard-cell power with full load on the layout's netlist
-idle-power:
-	@python3 scripts/idle_power.py --layout $(CHECKS_DEF) --lefs $(SYNTH_LEFS) --libs $(CHECKS_TYPICAL_LIBS) \
-	    --model-liberty $(firstword $(CHECKS_TYPICAL_LIBS)) --sram-models $(CHECKS_SRAM_MODELS) \
-	    --sdc $(CHECKS_MODE_SDC) --set-rc $(PLATFORM_DIR)/setRC.tcl --rc-rules $(PLATFORM_DIR)/rcx_patterns.rules \
-	    --work $(CHECKS_BUILD)/power --threads $(CHECKS_THREADS)
+IDLE_POWER_ARGS = --layout $(CHECKS_DEF) --lefs $(SYNTH_LEFS) --libs $(CHECKS_TYPICAL_LIBS) \
+    --sram-models $(CHECKS_SRAM_MODELS) --sdc $(CHECKS_MODE_SDC) --set-rc $(PLATFORM_DIR)/setRC.tcl \
+    --rc-rules $(PLATFORM_DIR)/rcx_patterns.rules --threads $(CHECKS_THREADS)
 
-# Run all four
-own-checks: scan-shift reset-outputs derate-check idle-power
+idle-power:
+	@python3 scripts/idle_power.py $(IDLE_POWER_ARGS) --work $(CHECKS_BUILD)/power
+
+# See the idle-power check fail with every clock gate held open
+idle-power-selftest:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/idle_power.py $(IDLE_POWER_ARGS) --work $(CHECKS_BUILD)/power_open --open-gates \
+	    > $(CHECKS_BUILD)/idle_power_open.log 2>&1; \
+	code=$$?; grep "^idle_power: self-test\|^idle_power: hand-off\|^idle_power: PASS\|^idle_power: FAIL" \
+	    $(CHECKS_BUILD)/idle_power_open.log; \
+	if [ $$code -ne 0 ] && grep -q "^idle_power: FAIL in .* by the layout tool's power analysis, over the limit" \
+	    $(CHECKS_BUILD)/idle_power_open.log; then \
+	    echo "idle-power-selftest: PASS, the check fails with the clock gates held open"; \
+	else \
+	    echo "idle-power-selftest: FAIL, the check did not fail on its idle figure"; exit 1; \
+	fi
+
+# Run the four checks and the self-tests
+own-checks: scan-shift scan-shift-selftest reset-outputs derate-check idle-power idle-power-selftest

@@ -6,28 +6,20 @@ import json
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-from verilog_netlist import Netlist, NetlistError, clean
-
 IDLE_LIMIT = 0.15
 ANNOTATED_LIMIT = 0.95
+AGREEMENT = 0.02
 FIGURES = ("burst_start_ns", "burst_end_ns", "idle_end_ns")
-SCOPE = "TOP/{top}/dut"
+CLOCK_GATE = "sg13g2_slgcp_1"
 POWER_CORNER = {"SIGNOFF_CORNER": "typ_1p20V_25C", "SIGNOFF_ROLE": "typical", "SIGNOFF_MODE": "func"}
-WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
-
-
-def layout_tool():
-    """The layout tool's command, which the tools include gives in LAYOUT_TOOL"""
-    tool = os.environ.get("LAYOUT_TOOL", "")
-    if not tool:
-        sys.exit(f"{os.path.basename(__file__)}: FAIL, LAYOUT_TOOL is not set")
-    return [tool]
-
+METHOD = ("routed netlist with extracted parasitics at typ_1p20V_25C, "
+          "activity from a zero-delay gate-level run of the workload test")
 
 started = time.time()
 
@@ -39,6 +31,14 @@ def say(text):
 def finish(verdict, note=""):
     say(f"{verdict} in {time.time() - started:.0f} s{', ' + note if note else ''}")
     sys.exit(0 if verdict == "PASS" else 1)
+
+
+def tool(variable):
+    # Take a tool's command from the environment, as the tools include sets it
+    command = os.environ.get(variable, "")
+    if not command:
+        finish("FAIL", f"{variable} is not set")
+    return command
 
 
 def run(command, log, timeout, **options):
@@ -63,42 +63,28 @@ def tail(path, lines=5):
         pass
 
 
-def bench_run(binary, arguments, log, timeout):
-    code, seconds = run([binary] + arguments, log, timeout)
-    with open(log) as stream:
-        text = stream.read()
-    figures = {name: value for name, value in re.findall(r"^FIGURE (\w+) (\S+)$", text, re.M)}
-    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
-    passed = code == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in text
-    return passed, figures, seconds, code
-
-
-def move_repeated_nets(path):
-    # Move the declarations of nets that buffers and inverters drive to the end, and give their lines
-    netlist = Netlist(path)
+def bench_lines(path):
     with open(path) as stream:
-        lines = stream.read().split("\n")
-    declarations = [number for number, line in enumerate(lines) if re.match(r"^\s*wire\s", line)]
-    if not declarations or declarations[-1] - declarations[0] + 1 != len(declarations):
-        raise NetlistError(f"{path} does not declare its wires in one block")
-    first, last = declarations[0], declarations[-1]
-    kept, moved = [], []
-    for line in lines[first:last + 1]:
-        match = re.match(r"^\s*wire\s+(\\\S+|\w+)\s*;", line)
-        (moved if match and clean(match.group(1)) in netlist.repeated else kept).append(line)
-    lines[first:last + 1] = kept + moved
+        return [line.rstrip() for line in stream if line.strip()]
+
+
+def open_gates(path):
+    # Tie the enable of every clock gate high, for the self-test
+    with open(path) as stream:
+        text = stream.read()
+    pattern = re.compile(rf"(^\s*{CLOCK_GATE}\s+\S+\s*\([^;]*?\.GATE\()\s*[^()]*?\s*(\))", re.M | re.S)
+    text, count = pattern.subn(r"\g<1>1'b1\g<2>", text)
+    if count == 0:
+        raise ValueError(f"{path} has no {CLOCK_GATE} with a GATE pin")
     with open(path, "w") as stream:
-        stream.write("\n".join(lines))
-    return first + len(kept) + 1, last + 1, len(moved)
+        stream.write(text)
+    return count
 
 
 def read_power(path):
     with open(path) as stream:
         groups = json.load(stream)
-    total = groups["Total"]["total"]
-    macro = groups["Macro"]["total"]
-    pad = groups["Pad"]["total"]
-    return total - macro - pad, groups
+    return groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"], groups
 
 
 def main():
@@ -106,17 +92,23 @@ def main():
     parser.add_argument("--layout", required=True, help="placed or routed DEF")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--libs", nargs="+", required=True, help="Liberty of the power corner, cells first")
-    parser.add_argument("--model-liberty", required=True, help="Liberty that the cell models come from")
     parser.add_argument("--sram-models", nargs="+", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--set-rc", required=True, help="layer RC for a placed layout")
     parser.add_argument("--rc-rules", required=True, help="extraction rules for a routed layout")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--open-gates", action="store_true",
+                        help="simulate with every clock gate held open, which must fail the check")
     args = parser.parse_args()
     root = os.getcwd()
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
+    layout_tool = tool("LAYOUT_TOOL")
+    simulator = tool("GATE_SIM")
+    cross_tool = shutil.which("openroad")
+    if cross_tool is None:
+        finish("FAIL", "openroad is not installed for the cross-check")
 
     # Check the inputs
     with open("design.json") as stream:
@@ -126,19 +118,19 @@ def main():
     if workload is None:
         finish("FAIL", "design.json names no workload run")
     period = design["clocks"][0]["period_ns"]
-    bench_args = shlex.split(workload) + [f"+period_ns={period}", "+verilator+seed+1", "+verilator+rand+reset+2"]
-    for path in [args.layout, args.model_liberty, args.set_rc, args.rc_rules] + args.lefs + args.libs + \
-            args.sram_models + args.sdc + bench["files"]:
+    plusargs = shlex.split(workload) + [f"+period_ns={period}"]
+    for path in [args.layout, args.set_rc, args.rc_rules] + args.lefs + args.libs + args.sram_models + \
+            args.sdc + bench["files"]:
         if not os.path.isfile(path):
             finish("FAIL", f"missing {path}")
     for stale in os.listdir(work):
-        if stale.endswith((".saif", ".json", ".log", ".v")):
+        if stale.endswith((".saif", ".json", ".log", ".v", ".spef", ".lib")):
             os.remove(os.path.join(work, stale))
 
     # Write the netlist of the layout
     netlist = os.path.join(work, "colobus_spg.v")
     say(f"netlist of {args.layout}")
-    code, seconds = run([*layout_tool(), "-exit", "-no_splash", "-threads", "1", "scripts/def_netlist.tcl"],
+    code, seconds = run([layout_tool, "-exit", "-no_splash", "-threads", "1", "scripts/def_netlist.tcl"],
                         os.path.join(work, "netlist.log"), 300,
                         env=dict(os.environ, NETLIST_LEFS=" ".join(args.lefs), NETLIST_DEF=args.layout,
                                  NETLIST_VERILOG=netlist))
@@ -146,54 +138,24 @@ def main():
         tail(os.path.join(work, "netlist.log"))
         finish("FAIL", "no netlist")
     say(f"netlist written in {seconds:.0f} s")
-
-    # Model the cells
-    code, _ = run(["scripts/gate_models.sh", args.model_liberty, os.path.join(work, "cells.v")],
-                  os.path.join(work, "models.log"), 120)
-    if code != 0:
-        tail(os.path.join(work, "models.log"))
-        finish("FAIL", "no cell models")
-
-    # Build the bench on the netlist with the trace harness
-    # Only the netlist's nets are traced, and the pins take their nets' activity afterwards. Tracing every
-    # cell's pins too made the run eight times slower. The nets that buffers and inverters drive are left
-    # out as well, because Verilator 5.046 stopped on an internal error (V3Localize) when it traced the
-    # routed clock tree. They take their input's activity afterwards, which is exact without delays.
-    first, last, untraced = move_repeated_nets(netlist)
-    say(f"{untraced} nets that buffers and inverters drive are left out of the trace")
-    config = os.path.join(work, "trace.vlt")
-    with open(config, "w") as stream:
-        stream.write("`verilator_config\n")
-        for path in [os.path.join(work, "cells.v"), "tb/sg13g2_slgcp_1.sv"] + args.sram_models:
-            stream.write(f'tracing_off -file "*/{os.path.basename(path)}"\n')
-        if untraced:
-            stream.write(f'tracing_off -file "*/{os.path.basename(netlist)}" -lines {first}-{last}\n')
-    objects = os.path.join(work, "obj")
-    say("building the bench on the netlist")
-    code, build_seconds = run(
-        ["verilator", "--cc", "--exe", "--timing", "--trace-saif", "--trace-underscore", "--timescale", "1ns/1ps",
-         "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", *WARNINGS, "--Mdir", objects,
-         "--prefix", "Vbench", "--top-module", bench["top"], "-o", "bench",
-         "--output-groups", str(args.threads), "--output-split-cfuncs", "1000",
-         config, os.path.join(work, "cells.v"), "tb/sg13g2_slgcp_1.sv", *args.sram_models, netlist,
-         *bench["files"], os.path.abspath("tb/trace_windows.cpp")],
-        os.path.join(work, "verilate.log"), 900)
-    if code == 0:
-        code, seconds = run(["make", "-s", "-C", objects, "-f", "Vbench.mk", "-j", str(args.threads),
-                             "OPT_FAST=-O1", "OPT_GLOBAL=-O1", "OBJCACHE="], os.path.join(work, "compile.log"), 900)
-        build_seconds += seconds
-    if code != 0:
-        tail(os.path.join(work, "verilate.log"))
-        tail(os.path.join(work, "compile.log"))
-        finish("FAIL", f"the bench did not build ({code})")
-    say(f"built in {build_seconds:.0f} s")
-    binary = os.path.join(objects, "bench")
+    simulated = netlist
+    if args.open_gates:
+        simulated = os.path.join(work, "colobus_spg_open.v")
+        shutil.copy(netlist, simulated)
+        say(f"self-test: {open_gates(simulated)} clock gates held open in the simulated netlist")
 
     # Run the workload once to find the windows
-    passed, figures, seconds, code = bench_run(binary, bench_args, os.path.join(work, "workload.log"), 1800)
-    if not passed:
-        tail(os.path.join(work, "workload.log"))
+    files = args.sram_models + [simulated] + bench["files"]
+    base = [simulator, "--work", work, "--top", bench["top"], "--seed", "1", "--known-start"]
+    full_log = os.path.join(work, "workload.log")
+    code, seconds = run(base + files + ["--"] + plusargs, full_log, 1800)
+    lines = bench_lines(full_log)
+    text = "\n".join(lines)
+    report = [line for line in lines if not line.startswith(("FIGURE ", "- "))]
+    if code != 0 or not report or report[-1] != "BENCH PASS" or "BENCH FAIL" in text:
+        tail(full_log)
         finish("FAIL", f"the workload run failed on the netlist (exit {code})")
+    figures = dict(re.findall(r"^FIGURE (\w+) (\S+)$", text, re.M))
     missing = [name for name in FIGURES if name not in figures]
     if missing:
         finish("FAIL", f"the workload run printed no FIGURE {', '.join(missing)}")
@@ -203,74 +165,120 @@ def main():
     say(f"workload on the netlist in {seconds:.1f} s: burst {times[0]:.3f} to {times[1]:.3f} ns, "
         f"idle to {times[2]:.3f} ns")
 
-    # Run it again with both windows traced
+    # Trace each window in a run of its own
+    # A traced run stops at its window's end, so what it printed up to there must match the full run.
     steps = [round(value * 1000) for value in times]
     windows = {"burst": (steps[0], steps[1]), "idle": (steps[1], steps[2])}
     traces = {name: os.path.join(work, f"{name}.saif") for name in windows}
-    trace_args = [f"+window={traces[name]},{start},{end}" for name, (start, end) in windows.items()]
-    passed, repeat, seconds, code = bench_run(binary, bench_args + trace_args, os.path.join(work, "traced.log"), 3600)
-    if not passed:
-        tail(os.path.join(work, "traced.log"))
-        finish("FAIL", f"the traced run failed (exit {code})")
-    if any(repeat.get(name) != figures[name] for name in FIGURES):
-        finish("FAIL", "the traced run moved the windows")
-    say(f"traced run in {seconds:.1f} s")
+
+    def trace(name):
+        start, end = windows[name]
+        log = os.path.join(work, f"{name}_trace.log")
+        command = base + ["--activity", traces[name], "--scope", f"{bench['top']}.dut",
+                          "--from", str(start), "--to", str(end)] + files + ["--"] + plusargs
+        code, seconds = run(command, log, 3600)
+        return code, seconds, log
+
+    with ThreadPoolExecutor(max_workers=min(2, max(1, args.threads))) as pool:
+        traced = dict(zip(windows, pool.map(trace, windows)))
+    for name, (code, seconds, log) in traced.items():
+        if code != 0 or not os.path.isfile(traces[name]):
+            tail(log)
+            finish("FAIL", f"the {name} window was not traced (exit {code})")
+        printed = [line for line in bench_lines(log) if not line.startswith("gate_sim:")]
+        if printed != lines[:len(printed)]:
+            finish("FAIL", f"the {name} run departed from the full run")
+        say(f"{name} window traced in {seconds:.0f} s")
 
     # Give each cell pin its net's activity
-    scope = SCOPE.format(top=bench["top"])
-    for name, trace in traces.items():
-        code, _ = run(["python3", "scripts/saif_pins.py", trace, netlist, "--scope", scope,
-                       "--out", trace[:-5] + "_pins.saif"], os.path.join(work, f"{name}_pins.log"), 300)
+    for name, trace_path in traces.items():
+        code, _ = run(["python3", "scripts/saif_pins.py", trace_path, netlist, "--scope", f"{bench['top']}/dut",
+                       "--out", trace_path[:-5] + "_pins.saif"], os.path.join(work, f"{name}_pins.log"), 300)
         with open(os.path.join(work, f"{name}_pins.log")) as stream:
             for line in stream:
                 say(f"{name}: {line.rstrip()}")
         if code != 0:
             finish("FAIL", f"no pin activity for the {name} window")
 
-    # Report the power of each window at the typical corner
-    def report(name):
+    # Bind the default internal power of the cross-check's Liberty to its states
+    # OpenROAD adds an input pin's internal_power group without a when condition on top of the pin's
+    # state groups, which counts the scan flip-flops' clock-pin energy twice. Bound to the states that no
+    # other group names, the group reads as the layout tool and Liberty's default rule read it.
+    bound_lib = os.path.join(work, "cells_bound_defaults.lib")
+    code, _ = run(["python3", "scripts/liberty_defaults.py", args.libs[0], "--out", bound_lib],
+                  os.path.join(work, "liberty_defaults.log"), 120)
+    tail(os.path.join(work, "liberty_defaults.log"), 1)
+    if code != 0:
+        finish("FAIL", "no Liberty for the cross-check")
+    analyses = {"layout": (layout_tool, args.libs), "cross": (cross_tool, [bound_lib] + args.libs[1:])}
+
+    # Report the power of each window at the typical corner, both analyses on one SPEF
+    spef = os.path.join(work, "colobus_spg.spef")
+
+    def report(job):
+        analysis, name = job
+        command, libs = analyses[analysis]
         env = dict(os.environ, POWER_LEFS=" ".join(os.path.abspath(lef) for lef in args.lefs),
-                   POWER_LIBS=" ".join(os.path.abspath(lib) for lib in args.libs),
+                   POWER_LIBS=" ".join(os.path.abspath(lib) for lib in libs),
                    POWER_DEF=os.path.abspath(args.layout), POWER_ROOT=root,
                    POWER_SDC=" ".join(os.path.join(root, sdc) for sdc in args.sdc),
                    POWER_SET_RC=os.path.abspath(args.set_rc), POWER_RC_RULES=os.path.abspath(args.rc_rules),
-                   POWER_SAIF=traces[name][:-5] + "_pins.saif", POWER_JSON=os.path.join(work, f"{name}.json"),
-                   **POWER_CORNER)
-        return run([*layout_tool(), "-exit", "-no_splash", "-threads", "1", os.path.join(root, "scripts", "idle_power.tcl")],
-                   os.path.join(work, f"{name}_power.log"), 1200, env=env, cwd=work)
+                   POWER_SPEF=spef, POWER_SAIF=traces[name][:-5] + "_pins.saif",
+                   POWER_JSON=os.path.join(work, f"{analysis}_{name}.json"), **POWER_CORNER)
+        code, seconds = run([command, "-exit", "-no_splash", "-threads", "1",
+                             os.path.join(root, "scripts", "idle_power.tcl")],
+                            os.path.join(work, f"{analysis}_{name}_power.log"), 1200, env=env, cwd=work)
+        return job, (code, seconds)
 
-    with ThreadPoolExecutor(max_workers=min(2, max(1, args.threads))) as pool:
-        results = dict(zip(windows, pool.map(report, windows)))
+    jobs = [(analysis, name) for analysis in analyses for name in windows]
+    results = dict([report(jobs[0])])
+    with ThreadPoolExecutor(max_workers=min(3, max(1, args.threads))) as pool:
+        results.update(pool.map(report, jobs[1:]))
     power = {}
-    for name, (code, seconds) in results.items():
-        log = os.path.join(work, f"{name}_power.log")
+    for (analysis, name), (code, seconds) in results.items():
+        log = os.path.join(work, f"{analysis}_{name}_power.log")
+        json_path = os.path.join(work, f"{analysis}_{name}.json")
         with open(log) as stream:
             text = stream.read()
         counts = dict((kind, int(count)) for kind, count in re.findall(r"^(saif|unannotated)\s+(\d+)$", text, re.M))
-        if code != 0 or "saif" not in counts or not os.path.isfile(os.path.join(work, f"{name}.json")):
+        if code != 0 or "saif" not in counts or not os.path.isfile(json_path):
             tail(log)
-            finish("FAIL", f"no power report for the {name} window ({code})")
+            finish("FAIL", f"no {analysis} power report for the {name} window ({code})")
         share = counts["saif"] / (counts["saif"] + counts.get("unannotated", 0))
-        cells, groups = read_power(os.path.join(work, f"{name}.json"))
-        power[name] = cells
-        say(f"{name}: {cells * 1e3:.3f} mW in standard cells (sequential {groups['Sequential']['total'] * 1e3:.3f}, "
-            f"combinational {groups['Combinational']['total'] * 1e3:.3f}, clock {groups['Clock']['total'] * 1e3:.3f}), "
-            f"macros {groups['Macro']['total'] * 1e3:.3f} mW left out, {share:.1%} of pins annotated, "
-            f"{seconds:.0f} s")
+        cells, groups = read_power(json_path)
+        power[analysis, name] = cells
+        say(f"{analysis} {name}: {cells * 1e3:.3f} mW in standard cells (sequential "
+            f"{groups['Sequential']['total'] * 1e3:.3f}, combinational {groups['Combinational']['total'] * 1e3:.3f}, "
+            f"clock {groups['Clock']['total'] * 1e3:.3f}), macros {groups['Macro']['total'] * 1e3:.3f} mW left out, "
+            f"{share:.1%} of pins annotated, {seconds:.0f} s")
         if share < ANNOTATED_LIMIT:
-            finish("FAIL", f"only {share:.1%} of the pins have activity in the {name} window")
+            finish("FAIL", f"only {share:.1%} of the pins have activity in the {name} window of the {analysis} "
+                           f"analysis")
 
-    if power["burst"] <= 0:
-        finish("FAIL", "no standard-cell power at full load")
-    ratio = power["idle"] / power["burst"]
-    note = (f"idle {power['idle'] * 1e3:.3f} mW against full load {power['burst'] * 1e3:.3f} mW, "
-            f"{ratio:.1%} (limit {IDLE_LIMIT:.0%})")
-    finish("PASS" if ratio <= IDLE_LIMIT else "FAIL", note)
+    # Judge the layout tool's figure, and hold the cross-check to it
+    ratios = {}
+    for analysis in analyses:
+        if power[analysis, "burst"] <= 0:
+            finish("FAIL", f"no standard-cell power at full load in the {analysis} analysis")
+        ratios[analysis] = power[analysis, "idle"] / power[analysis, "burst"]
+    say(f"hand-off, the layout tool's power analysis: idle {power['layout', 'idle'] * 1e3:.3f} mW against "
+        f"full load {power['layout', 'burst'] * 1e3:.3f} mW, {ratios['layout']:.2%}")
+    say(f"cross-check, OpenROAD's power analysis: idle {power['cross', 'idle'] * 1e3:.3f} mW against "
+        f"full load {power['cross', 'burst'] * 1e3:.3f} mW, {ratios['cross']:.2%}")
+    verdict = "PASS" if ratios["layout"] <= IDLE_LIMIT else "FAIL"
+    apart = {name: abs(power["cross", name] / power["layout", name] - 1) for name in windows}
+    if max(apart.values()) > AGREEMENT:
+        verdict = "FAIL"
+        say(f"the analyses differ by {apart['burst']:.1%} at full load and {apart['idle']:.1%} in idle, "
+            f"more than {AGREEMENT:.0%}")
+    within = "within" if ratios["layout"] <= IDLE_LIMIT else "over"
+    finish(verdict, f"{ratios['layout']:.1%} by the layout tool's power analysis, {within} the limit of "
+                    f"{IDLE_LIMIT:.0%}, and {ratios['cross']:.1%} by OpenROAD's as the cross-check; {METHOD}")
 
 
 if __name__ == "__main__":
     try:
         main()
-    except (OSError, KeyError, ValueError, NetlistError) as error:
+    except (OSError, KeyError, ValueError) as error:
         say(f"stopped: {error!r}")
         finish("FAIL")

@@ -30,10 +30,19 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(POWER_RC_RULES)
+    # Extract once and share the SPEF
+    # Every report of the check reads the same file, so the two power analyses differ only in their own
+    # arithmetic. The extraction alone does not reach the timer either: without read_spef the loads
+    # would be pin capacitance only.
+    if {![file exists $::env(POWER_SPEF)]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(POWER_RC_RULES)
+        write_spef $::env(POWER_SPEF)
+        puts "idle_power: routed layout, parasitics extracted into $::env(POWER_SPEF)"
+    }
+    read_spef $::env(POWER_SPEF)
     set_propagated_clock [all_clocks]
-    puts "idle_power: routed layout, parasitics extracted"
+    puts "idle_power: parasitics read from $::env(POWER_SPEF)"
 } else {
     source $::env(POWER_SET_RC)
     estimate_parasitics -placement
