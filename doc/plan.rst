@@ -284,7 +284,11 @@ registers, the transform, the bin buffer with the row register, the west
 lanes, the east lanes, and the output stage with the reorder macro. Control,
 the link interfaces and the synchronizers stay on the free branch. Idle
 standard-cell power, with clk running between bursts, must be 15% or less of
-full load.
+full load. The figure is the layout tool's power analysis of the routed
+netlist at the typical corner, with the layout's extracted parasitics and the
+activity of a zero-delay gate-level simulation of the workload test, the
+burst against the idle stretch after it. OpenROAD's analysis of the same
+inputs is printed beside it as the cross-check.
 
 Gate closing and macro activity
 -------------------------------
