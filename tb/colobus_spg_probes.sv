@@ -68,6 +68,7 @@ module colobus_spg_lane_probe (
 
 endmodule
 
+// Every macro, clock-gate cell and lane
 bind RM_IHPSG13_1P_512x64_c2_bm_bist colobus_spg_macro_probe #(.KIND("raw store")) u_probe (.clk(A_CLK), .enable(A_MEN));
 bind RM_IHPSG13_1P_256x64_c2_bm_bist colobus_spg_macro_probe #(.KIND("bin buffer")) u_probe (.clk(A_CLK), .enable(A_MEN));
 bind RM_IHPSG13_1P_512x32_c2_bm_bist colobus_spg_macro_probe #(.KIND("reorder")) u_probe (.clk(A_CLK), .enable(A_MEN));
