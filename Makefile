@@ -76,28 +76,60 @@ trunk-report: $(DESIGN_OUT)/final.def
 	$(REPORT_ENV) $(LAYOUT_RUN) scripts/trunk_report.tcl
 
 # Hand-off views of the routed block, each timing corner in a session of its own
+# Each corner entry: corner, the SRAMs' view of it, sign-off's capacitance scale, role.
 HANDOFF_DIR := $(DESIGN_OUT)/handoff
-HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C:1.12 typ_1p20V_25C:typ_1p20V_25C:1.0 fast_1p32V_m40C:fast_1p32V_m55C:0.88
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C:1.12:slow typ_1p20V_25C:typ_1p20V_25C:1.0:typical \
+                   fast_1p32V_m40C:fast_1p32V_m55C:0.88:fast
+HANDOFF_RUN = openroad -exit -no_splash -threads 1
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(DESIGN_OUT)/final.def HANDOFF_LEFS="$(SYNTH_LEFS)" \
+    HANDOFF_ROOT=$(CURDIR) HANDOFF_PINS=flow/colobus_spg.pins HANDOFF_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: handoff
+.PHONY: handoff view-check view-check-selftest
 handoff: $(DESIGN_OUT)/final.def $(DESIGN_OUT)/final.gds
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	HANDOFF_VIEW=layout HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(DESIGN_OUT)/final.def HANDOFF_LEFS="$(SYNTH_LEFS)" \
-	    $(LAYOUT_RUN) scripts/handoff.tcl > $(HANDOFF_DIR)/layout.log 2>&1 || { tail -5 $(HANDOFF_DIR)/layout.log; exit 1; }
-	@for entry in $(HANDOFF_CORNERS); do \
-	    corner=$${entry%%:*}; rest=$${entry#*:}; sram=$${rest%%:*}; factor=$${rest#*:}; \
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: abstract, netlist, pin table and scan chains"
+	@$(HANDOFF_ENV) HANDOFF_VIEW=layout $(LAYOUT_RUN) scripts/handoff.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/layout.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/layout.log
+	@echo "handoff: parasitics, timing views and constraints, three corners side by side"
+	@pids=""; for entry in $(HANDOFF_CORNERS); do \
+	    set -- $$(echo $$entry | tr : ' '); corner=$$1; sram=$$2; factor=$$3; role=$$4; \
 	    libs="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$$sram.lib)"; \
-	    HANDOFF_VIEW=timing HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_RC_FACTOR=$$factor \
-	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(DESIGN_OUT)/final.def HANDOFF_LEFS="$(SYNTH_LEFS)" \
-	    HANDOFF_SDC=$(abspath flow/constraints/colobus_spg_func.sdc) HANDOFF_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	    $(OPENROAD_RUN) scripts/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || { tail -5 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	    grep "^handoff:" $(HANDOFF_DIR)/$$corner.log; \
-	done
+	    ( export $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_ROLE=$$role; \
+	      HANDOFF_VIEW=timing HANDOFF_MODE=func HANDOFF_RC_FACTOR=$$factor HANDOFF_SDC=$(FLOW_SDC) \
+	          $(HANDOFF_RUN) scripts/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 || exit 1; \
+	      for mode in func shift; do \
+	          HANDOFF_VIEW=constraints HANDOFF_MODE=$$mode HANDOFF_SDC=flow/constraints/colobus_spg_$$mode.sdc \
+	              $(HANDOFF_RUN) scripts/handoff.tcl > $(HANDOFF_WORK)/$${mode}_$$corner.log 2>&1 || exit 1; \
+	      done ) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^handoff:\|^Error" $(HANDOFF_WORK)/*_1p*.log; exit $$status
+	@echo "handoff: clock trunk segments"
+	@$(REPORT_ENV) TRUNK_TABLE=$(HANDOFF_DIR)/colobus_spg_trunks.csv $(LAYOUT_RUN) scripts/trunk_report.tcl \
+	    > $(HANDOFF_WORK)/trunks.log 2>&1 || { tail -5 $(HANDOFF_WORK)/trunks.log; exit 1; }
+	@grep "^trunk_report: .*rows\|^trunk_report: PASS" $(HANDOFF_WORK)/trunks.log
+	@echo "handoff: idle power"
+	@$(MAKE) --no-print-directory idle-power CHECKS_DEF=$(DESIGN_OUT)/final.def CHECKS_BUILD=$(HANDOFF_WORK)/checks \
+	    CHECKS_THREADS=4 > $(HANDOFF_WORK)/idle_power.log 2>&1 || { tail -5 $(HANDOFF_WORK)/idle_power.log; exit 1; }
+	@grep "^idle_power:" $(HANDOFF_WORK)/idle_power.log > $(HANDOFF_DIR)/colobus_spg_idle_power.txt
+	@grep -q "^idle_power: PASS" $(HANDOFF_DIR)/colobus_spg_idle_power.txt \
+	    || { echo "handoff: FAIL, the idle-power check gave no figure"; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/colobus_spg_idle_power.txt
 	cp $(DESIGN_OUT)/final.gds $(HANDOFF_DIR)/colobus_spg.gds
-	cp flow/constraints/colobus_spg_func.sdc flow/constraints/colobus_spg_shift.sdc $(HANDOFF_DIR)/
-	@grep "^handoff:" $(HANDOFF_DIR)/layout.log
-	@ls $(HANDOFF_DIR)
+	@cd $(HANDOFF_DIR) && ls colobus_spg* && sha256sum colobus_spg* > SHA256SUMS
+
+# Check the hand-off views as the chip team reads them, three copies side by side
+VIEW_CHECK_ARGS = --handoff $(HANDOFF_DIR) --def $(DESIGN_OUT)/final.def --pins flow/colobus_spg.pins \
+    --lefs $(SYNTH_LEFS) --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) --srams $(SRAMS)
+
+view-check:
+	@python3 scripts/view_check.py $(VIEW_CHECK_ARGS) --work $(HANDOFF_WORK)/view_check
+
+# See the view check fail on a pin swap in the abstract and on a view of the wrong corner
+view-check-selftest:
+	@python3 scripts/view_check.py $(VIEW_CHECK_ARGS) --work $(HANDOFF_WORK)/view_check --selftest
 
 # Draw the routed layout
 picture: doc/layout.png

@@ -102,6 +102,7 @@ set tech [[ord::get_db] getTech]
 set failures {}
 set reach [expr {round($pin_reach * $dbu)}]
 set patches 0
+set table {}
 puts [format "trunk_report: %-36s %-24s %9s %9s %9s %s" segment net Metal4_um Metal5_um access_um rule]
 foreach {segment net} $segments {
     set shapes [wire_shapes $net]
@@ -112,8 +113,10 @@ foreach {segment net} $segments {
     set rule [$net getNonDefaultRule]
     set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
     array set length {Metal4 0.0 Metal5 0.0 access 0.0}
+    set by_width [dict create]
     foreach shape $shapes {
         lassign $shape layer width run box
+        dict set by_width $layer,$width [expr {[dict exists $by_width $layer,$width] ? [dict get $by_width $layer,$width] + $run : $run}]
         set least [expr {$width_factor * [[$tech findLayer $layer] getWidth]}]
         if {$run * $dbu <= 2 * $width} {
             incr patches
@@ -134,9 +137,23 @@ foreach {segment net} $segments {
     }
     puts [format "trunk_report: %-36s %-24s %9.1f %9.1f %9.1f %s" $segment [$net getName] \
         $length(Metal4) $length(Metal5) $length(access) $rule_name]
+    dict for {key run} $by_width {
+        lassign [split $key ,] layer width
+        lappend table [format "%s,%s,%s,%.2f,%.1f,%s" [lindex $segment 0] [lindex $segment 1] $layer \
+            [expr {double($width) / $dbu}] $run $rule_name]
+    }
 }
 
 puts "trunk_report: $patches square patches left out"
+
+# Write the segments by layer and width when a table is asked for
+if {[info exists ::env(TRUNK_TABLE)]} {
+    set stream [open $::env(TRUNK_TABLE) w]
+    puts $stream "level,driver,layer,width_um,length_um,rule"
+    puts $stream [join [lsort $table] "\n"]
+    close $stream
+    puts "trunk_report: [llength $table] rows written to $::env(TRUNK_TABLE)"
+}
 
 # Check that each gate sits beside its strong buffer
 foreach {gate net} $hops {
