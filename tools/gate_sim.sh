@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # Gate-level runs in Poppy
-#
-# gate_sim.sh --work DIR --top TOP [--seed N] [--known-start]
 #             [--activity FILE --scope PATH --from PS --to PS] FILE... [-- PLUSARG...]
 set -uo pipefail
 
