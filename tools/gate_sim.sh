@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Gate-level runs in Poppy
-#             [--activity FILE --scope PATH --from PS --to PS] FILE... [-- PLUSARG...]
 set -uo pipefail
 
 say() { echo "gate_sim: $*"; }
