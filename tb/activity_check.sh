@@ -46,12 +46,14 @@ mapfile -t runs < <(echo "$design" | sed -n '6,$p')
 {
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     for macro in $macros; do echo "$kit/sg13g2_sram/verilog/$macro.v"; done
-    echo "tb/sg13g2_slgcp_1.sv"
+    echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     for file in $rtl; do echo "$rtl_root/$file"; done
     for file in $bench; do echo "$file"; done
     echo "tb/colobus_spg_probes.sv"
 } > "$work/files.f"
 while read -r file; do
+    file=${file#-v }
     if [ ! -f "$file" ]; then
         finish FAIL "missing $file"
     fi
