@@ -159,4 +159,4 @@ signoff-function:
 	signoff run signoff/colobus_spg.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 # Run every CI check
-ci: model-check cases-check signoff-function ci-flow equiv layout-targets layout-targets-selftest signoff-early
+ci: model-check cases-check signoff-function activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early

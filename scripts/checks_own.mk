@@ -16,6 +16,7 @@ CHECKS_SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHECKS_MODE_SDC = flow/constraints/colobus_spg_func.sdc
 
 .PHONY: scan-shift scan-shift-selftest reset-outputs derate-check idle-power idle-power-selftest own-checks
+.PHONY: activity-check activity-check-selftest
 
 # Shift a pattern through every scan chain of the layout's netlist
 scan-shift:
@@ -68,4 +69,24 @@ idle-power-selftest:
 	fi
 
 # Run the four checks and the self-tests
+# Check the macro enables, the idle clock-gate enables and the pass lengths with probes on the RTL
+activity-check:
+	@ACTIVITY_WORK=$(CHECKS_BUILD)/activity ACTIVITY_THREADS=$(CHECKS_THREADS) tb/activity_check.sh
+
+# See the activity check fail with the loader's clock gate held open in a copy of the RTL
+activity-check-selftest:
+	@rm -rf $(CHECKS_BUILD)/activity_damaged && mkdir -p $(CHECKS_BUILD)/activity_damaged
+	@cp -r rtl $(CHECKS_BUILD)/activity_damaged/
+	@sed -i 's/loader_enable <= loader_busy || transform_running;/loader_enable <= 1'"'"'b1;/' \
+	    $(CHECKS_BUILD)/activity_damaged/rtl/spg_control.sv
+	@grep -q "loader_enable <= 1'b1;" $(CHECKS_BUILD)/activity_damaged/rtl/spg_control.sv \
+	    || { echo "activity-check-selftest: FAIL, the damage was not applied"; exit 1; }
+	@if ACTIVITY_RTL_ROOT=$(abspath $(CHECKS_BUILD)/activity_damaged) ACTIVITY_WORK=$(CHECKS_BUILD)/activity_damaged/work \
+	    ACTIVITY_THREADS=$(CHECKS_THREADS) tb/activity_check.sh > $(CHECKS_BUILD)/activity_damaged/check.log 2>&1; then \
+	    echo "activity-check-selftest: FAIL, the check passed with the loader's clock gate held open"; exit 1; \
+	else \
+	    grep -m 3 "FAIL" $(CHECKS_BUILD)/activity_damaged/check.log; \
+	    echo "activity-check-selftest: PASS, the check fails with the loader's clock gate held open"; \
+	fi
+
 own-checks: scan-shift scan-shift-selftest reset-outputs derate-check idle-power idle-power-selftest

@@ -17,8 +17,8 @@ work=${ACTIVITY_WORK:-build/checks/activity}
 threads=${ACTIVITY_THREADS:-4}
 mkdir -p "$work"
 rm -f "$work"/*.log "$work/files.f" "$work/verdicts.txt"
-if ! command -v verilator > /dev/null; then
-    finish FAIL "verilator is not installed"
+if [ -z "${GATE_SIM:-}" ] || [ ! -x "$GATE_SIM" ]; then
+    finish FAIL "GATE_SIM does not name the simulator's wrapper"
 fi
 if [ -z "${PDK_ROOT:-}" ]; then
     finish FAIL "PDK_ROOT is not set"
@@ -60,33 +60,20 @@ while read -r file; do
 done < "$work/files.f"
 say "RTL from $rtl_root, ${#runs[@]} runs of $top with the probes bound"
 
-# Build the bench
-step=$(date +%s)
-rm -rf "$work/obj"
-if ! timeout 600 verilator --cc --exe --main --timing --timescale 1ns/1ps -DFUNCTIONAL \
-        --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-        -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MODDUP --Mdir "$work/obj" --prefix Vactivity --top-module "$top" \
-        -o activity -Itb -Irtl -f "$work/files.f" > "$work/verilate.log" 2>&1 ||
-   ! timeout 600 make -s -C "$work/obj" -f Vactivity.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
-        > "$work/compile.log" 2>&1; then
-    tail -5 "$work/verilate.log" "$work/compile.log" 2>/dev/null
-    finish FAIL "the bench did not build"
-fi
-say "built in $(( $(date +%s) - step )) s"
-
 # Run each entry once, with the probes required
 run_one() {
     local args=$1 name log code last
     name=$(echo "$args" | tr -d '+' | tr ' ' ',')
     log="$work/run.$name.log"
     # shellcheck disable=SC2086
-    timeout 120 "$work/obj/activity" +verilator+seed+1 $args +probes "+period_ns=$period" > "$log" 2>&1 < /dev/null
+    timeout 120 "$GATE_SIM" --work "$work/sim.$name" --top "$top" $(grep -v '^-v ' "$work/files.f") \
+        -- $args +probes "+period_ns=$period" > "$log" 2>&1 < /dev/null
     code=$?
-    last=$(grep -v '^FIGURE ' "$log" | grep -v '^- ' | grep -v '^\s*$' | tail -n 1)
+    last=$(grep -v '^FIGURE ' "$log" | grep -v '^- ' | grep -v '^\s*$' | grep -v '^gate_sim: ' | tail -n 1)
     if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
         say "PASS $name"
     else
-        say "FAIL $name: exit $code, $(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' "$log" | sed 's/^ *//' | cut -c1-200)"
+        say "FAIL $name: exit $code, $(grep -m 1 -E 'ERROR|BENCH FAIL|rror' "$log" | sed 's/^ *//' | cut -c1-200)"
     fi
 }
 
