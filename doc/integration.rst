@@ -5,42 +5,41 @@ colobus_spg is a hard block with ten SRAM macros inside. You place three
 copies on the base-station chip, one per carrier of a three-carrier sector.
 Each copy connects to its carrier's channel estimator on the west, its
 per-bin solver on the east, and the chip's register ring, scan and clock
-distribution on the south. This page gives what you need to place, connect
-and power the block. The ports' behaviour is in the interface specification
-(doc/interface.rst).
+distribution on the south. This page gives what you need to place, connect,
+power, time and test the block. The ports' behaviour is in the interface
+specification (colobus_spg interface, section Ports).
 
-Views
------
+The block is 1735.20 x 1375.92 um. Signals route on Metal1 to Metal5 inside
+it, Metal5 and TopMetal1 carry its supply grid, and TopMetal2 belongs to the
+chip.
 
-Built today:
+Placing three copies
+--------------------
 
-.. list-table::
-   :header-rows: 1
+Place the three copies in one row, each in orientation R0, with 60 um
+between neighbouring outlines. Copy n then faces copy n+1 across one
+channel: its solver link on the east edge looks at the next copy's response
+link on the west edge. The views and the view check cover R0 only. A
+mirrored copy would put the response link on the east edge and reverse the
+pin order along the south edge.
 
-   * - view
-     - where
-   * - layout, merged GDS
-     - build/colobus_spg/final.gds (``make gds``)
-   * - placed and routed DEF, with the pin positions
-     - build/colobus_spg/final.def
-   * - netlist
-     - build/colobus_spg/synth.v, and the routed netlist in the DEF
-   * - parasitics, one file a corner
-     - written by the whole sign-off run under build/signoff/colobus_spg/
-   * - constraints, one file a mode
-     - flow/constraints/colobus_spg_func.sdc and colobus_spg_shift.sdc
-   * - clock trunk segments
-     - ``make trunk-report``
-
-``make handoff`` writes, under build/colobus_spg/handoff/, the GDS, the
-abstract (colobus_spg.lef), the routed netlist, the pin table
-(colobus_spg_pins.csv: edge, layer and centre of each pin), both mode SDCs,
-and for each corner its SPEF and timing view (colobus_spg_<corner>.lib), each
-corner in a session of its own and without the block's port drivers. These
-views were built once and are not yet checked against a chip-level run.
+The 60 um are a 10 um halo on each side, kept free of the chip's cells so
+that the edge pins stay reachable, and a 40 um routing channel. The channel
+must take up to 90 link wires (47 of the solver link, 43 of the response
+link) that leave the edges on Metal3 and turn along the channel. On Metal2
+and Metal4 at their 0.48 um pitch, 40 um gives 83 tracks a layer, so the
+links use about half of the channel's vertical tracks and the rest is left
+for the chip. Keep the same 10 um halo along the south edge, where the
+clock, reset, ring and scan pins are, and along the north edge, which has no
+pins.
 
 Pins
 ----
+
+Every signal pin lies on the block's outline. The committed pin order gives
+each port's edge, layer and place in the sequence along the edge, and the
+floorplan places the pins from it, so the abstract and the routed layout
+follow the same order.
 
 .. list-table::
    :header-rows: 1
@@ -65,25 +64,58 @@ Pins
      - none
      -
 
-The floorplan script places the pins from the bands' positions, so their
-offsets follow the outline. The routed DEF gives each pin's edge and offset as
-placed. clk sits at the middle of the south edge.
+The floorplan centres the west column on the loader band and the east
+column on the slice band, so their offsets follow the outline. clk sits at
+the middle of the south edge. The pin table of the hand-off gives each pin's
+edge, layer and centre as placed.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, VDD and VSS, running north
+to south, 22 VDD and 23 VSS straps that alternate at 37.8 um (75.6 um
+between straps of one net). Join them from the chip's TopMetal2 straps,
+which run east to west over the block and are not used inside it.
+
+The block's IR-drop figure assumes that the chip's TopMetal2 VDD straps
+cross the block every 200 um, at 100, 300, ... 1300 um above the block's
+south edge, with the VSS straps offset by 100 um (200, 400, ... 1200 um),
+and that the block is fed only at those crossings: 154 VDD and 138 VSS feed
+points. The three copies stand in one row, so one set of chip straps at that
+pitch and height serves all three. With that feed the drop is 0.42% per rail
+(run r08, commit 29adcc5) against a limit of 2.5%, which is the whole
+allowance. Feed the block at a finer pitch if the chip's own grid takes part
+of that allowance. Another alignment of the straps at the same pitch has not
+been analysed.
 
 Clocks and resets
 -----------------
 
 Drive clk from a strong buffer (the budgets assume sg13g2_buf_8) and give
 every copy the same source. The block's insertion delay is at most 3.0 ns at
-the slow corner. Port budgets count from the mean clock arrival at the
-block's registers, so the chip's timing with the block's Liberty view is
-exact at the ports. ring_clk runs at 25 MHz and has no phase relation to
-clk.
+the slow corner (2.220 ns, run r08). ring_clk runs at 25 MHz and has no phase
+relation to clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - what it clocks
+   * - clk
+     - 8.333 ns (40 ns in shift)
+     - everything but the ring segment
+   * - ring_clk
+     - 40 ns
+     - the ring segment, staging and shadow
 
 rst_n and ring_rst_n can be asserted at any time, alone or together. Each
 is synchronized inside the block. After rst_n the loader drops beats through
 the next resp_last, so the estimator must send one beat with resp_last high,
 or a whole burst that is then dropped, before its first real burst. After
-ring_rst_n the ring ignores its first two ring_clk edges.
+ring_rst_n the ring ignores its first two ring_clk edges. Both resets must
+reach the block within one clk period (8.333 ns) of leaving their source,
+measured without clock latency, and they have no hold requirement.
 
 Register ring
 -------------
@@ -93,24 +125,223 @@ ring_in toward ring_out. A ring_update takes the configuration and captures
 the discard count. Allow 16 ring_clk periods after an update before the
 first beat of a burst that must use it.
 
-Scan
-----
+Scan and test
+-------------
 
-Nine chains: 0 to 7 on clk, 8 on ring_clk. Shift at 25 MHz with scan_en and
-test_mode high. test_mode forces every clock gate on and bypasses the reset
-synchronizers. The SRAMs are not in the chains.
+The block has nine scan chains: 0 to 7 on clk, 8 on ring_clk. Shift at
+25 MHz with scan_en and test_mode high. test_mode forces every clock gate on
+and hands each reset synchronizer's input straight to its output, so rst_n
+and ring_rst_n reset the block directly in test. No chain crosses a clock
+domain, none inverts, and no chain needs a lockup latch.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS, running north
-to south. Join them from the chip's TopMetal2 straps, which run east to west
-over the block and are not used inside it. The block's IR-drop figure assumes
-that the chip's TopMetal2 VDD straps cross the block every 200 um, with the
-VSS straps offset by 100 um, and that the block is fed only at those
-crossings. The block is closed to 2.5% static drop per rail from those feed
-points, which is the whole allowance. Feed it at a finer pitch if the chip's
-own grid takes part of that allowance.
+   * - chain
+     - scan in
+     - scan out
+     - shift clock
+     - flip-flops
+   * - 0, 2, 3, 4, 6, 7
+     - scan_in[n]
+     - scan_out[n]
+     - clk
+     - 573 each
+   * - 1, 5
+     - scan_in[n]
+     - scan_out[n]
+     - clk
+     - 574 each
+   * - 8
+     - scan_in[8]
+     - scan_out[8]
+     - ring_clk
+     - 54
 
-Signals route on Metal1 to Metal5 inside the block. Metal5 and TopMetal1
-carry the block's grid, and TopMetal2 belongs to the chip.
+The hand-off gives the order of the flip-flops along each chain, from
+scan_in to scan_out, with their instance names in the routed netlist
+(4,640 flip-flops, run r10).
+
+The SRAMs are not on the scan chains, and their BIST pins are tied off
+inside the block. Memory test is therefore not reachable through this block,
+and the chip's test plan must cover the ten SRAMs in another way or accept
+them untested.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into one folder,
+build/colobus_spg/handoff, with a SHA256SUMS file. The views of run r10
+were built by the scripts of commit a3ef97d from the routed design of commit
+3e1bd0e. The final views will be built from the database of the closing
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - colobus_spg.gds
+     - merged routed layout, standard cells and SRAMs included
+   * - abstract
+     - colobus_spg.lef
+     - signal pins on the outline in the pin order, supply pins on the
+       TopMetal1 straps, Metal1 to Metal5 obstructed over the whole block,
+       TopMetal1 obstructed between the straps, TopMetal2 free, antenna data
+       on each pin
+   * - netlist
+     - colobus_spg.v
+     - routed netlist with the scan chains stitched
+   * - pin table
+     - colobus_spg_pins.csv
+     - edge, layer and centre of each signal pin
+   * - scan chains
+     - colobus_spg_scan.csv, colobus_spg_scan_order.csv
+     - ports, shift clock and length of each chain, and the flip-flops in
+       shift order
+   * - timing
+     - colobus_spg_CORNER_late.lib, colobus_spg_CORNER_early.lib
+     - timing abstract of one corner, late and early (see below)
+   * - parasitics
+     - colobus_spg_CORNER.spef
+     - extracted RC of one corner
+   * - constraints
+     - colobus_spg_MODE_CORNER.sdc
+     - resolved constraints of one mode at one corner
+   * - clock trunks
+     - colobus_spg_trunks.csv
+     - layer, width and length of each clock trunk segment
+   * - idle power
+     - colobus_spg_idle_power.txt
+     - the idle-power check's figures, method and verdict
+
+Corners and derates
+~~~~~~~~~~~~~~~~~~~
+
+Each corner's views are written in a session of their own, because with
+several corners loaded the fast view takes the slow corner's clock to
+output and hides hold misses at the chip. The extraction rules of the kit
+are nominal, so each corner's coupling and ground capacitance are scaled as
+sign-off scales them, with resistance left nominal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - SRAM view
+     - capacitance
+     - late view derates
+     - early view derates
+   * - slow_1p08V_125C
+     - slow_1p08V_125C
+     - 1.12
+     - cells 1.113 (5% OCV and 6% aging), nets 1.05
+     - cells and nets 0.95
+   * - typ_1p20V_25C
+     - typ_1p20V_25C
+     - 1.00
+     - cells and nets 1.05
+     - cells and nets 0.95
+   * - fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - 0.88
+     - cells and nets 1.05
+     - cells and nets 0.95
+
+The timing abstract is measured on the flat routed block with these derates,
+as sign-off times it. Its setup and recovery values take the late data path
+against the early clock, and its hold values the early data path against
+the late clock, so they are the same in both files of a corner. The clock to
+output tables of the late file hold late arrivals for your setup checks, and
+those of the early file early arrivals for your hold checks. Read the late
+file with ``read_liberty -max`` and the early one with ``read_liberty -min``,
+and set the derates of the colobus_spg cell to 1.0, because the derates are
+already inside its arcs.
+
+Every arc counts from the clock's rising edge at the block's clk or
+ring_clk pin. Setup and hold are single values, and the clock to output
+tables run over the output load from 0.001 to 0.2 pF. The abstract leaves
+out what the chip sets itself: input drivers, port budgets, clock
+uncertainty and exceptions. rst_n and ring_rst_n carry a recovery arc and no
+hold arc, because their release is synchronized inside the block. Bound them
+as in the Clocks and resets section.
+
+Constraints for your timing tool
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resolved SDC files time the flat block, with the netlist and the SPEF of
+the same corner, the way sign-off times it, and they source no other file.
+They differ from the sign-off constraints in these ways:
+
+* The sign-off constraints compute the mean clock arrival at the block's
+  registers when they are read. In the resolved files it stands written as
+  a ``-reference_pin`` on the clock pin of the register nearest that mean,
+  at that corner, so each corner has its own file.
+* The derates are written as values for that corner. The sign-off
+  constraints choose them from the corner's name.
+* Clocks are written propagated, and each mode's case analysis, port
+  delays, drivers, loads, transition limits and exceptions are written out
+  as the timer holds them.
+
+View check
+~~~~~~~~~~
+
+``make view-check`` reads the views as you would and checks them against the
+routed design. It reads the abstract and the slow and fast timing views into
+OpenROAD with a harness of three copies in a row, at the 60 um spacing, and
+checks that:
+
+* every signal pin of the abstract lies on the outline, on the edge, layer
+  and place in the sequence that the pin order gives, and equals the routed
+  DEF's pin in name, edge, layer and position
+* the supply pins are the DEF's TopMetal1 straps, Metal1 to Metal5 are
+  obstructed over the block and nothing lies on TopMetal2
+* every harness instance resolves to the abstract and its timing view, and
+  the harness has no unconstrained endpoint, unclocked register, loop or
+  port without a delay
+* the port timing of each copy agrees with the flat routed timing within
+  5 ps: setup and hold of resp\_ and sol\_ ports in the func mode, and of
+  ring\_ and scan\_ ports in the shift mode, and clock to output at 0.020
+  and 0.035 pF, each at the slow and at the fast corner in a session of its
+  own, with the same SPEF
+* the scan chains traced in the netlist give the described ports, order and
+  length, and every master placed in the routed DEF has its layout in the
+  GDS
+
+The flat timing reads the resolved SDC of the mode and corner, so the check
+also shows that those files stand alone. ``make view-check-selftest`` swaps
+two pins in a copy of the abstract and hands in the slow views as the fast
+ones, and passes only when the check fails on each.
+
+The 5 ps tolerance follows from how the views are made. Input setup and hold
+are single values taken from the same paths as the flat timing, so the two
+differ only by the rounding of the written value (0.005 ps). Clock to output
+at 0.020 pF is a point of the load table and differs by rounding alone. At
+0.035 pF the timer interpolates linearly between the 0.02 and 0.05 pF
+points, while the real delay bends over that interval. The largest such
+difference in run r10 was 3.0 ps, on the falling scan_out[4] at the slow
+corner. 5 ps takes that with 2 ps to spare
+for a change of mode, which the views do not carry: in the harness scan_en
+and test_mode are free, while the flat timing holds each mode's case
+analysis. 5 ps is 2% of the 0.25 ns setup uncertainty. A load between other
+points of the table can give a larger interpolation error, which the check
+does not measure.
+
+What the chip must do
+---------------------
+
+The block leaves these to the chip:
+
+* Metal density and fill are not checked at block level. Fill the block's
+  area with the chip and check density there.
+* DRC and LVS treat the SRAMs as black boxes. Check the SRAMs' own layout
+  with the chip.
+* Memory test is not reached through this block (see Scan and test).
+* The TopMetal2 supply straps at the pitch and height in the Power section,
+  and their connection to the block's TopMetal1 straps.
+* One clk source for the three copies and its skew between them, and
+  resets that meet the bound in the Clocks and resets section.
+* Drivers, budgets and uncertainty on the ports, which the timing views
+  leave out.
