@@ -113,9 +113,10 @@ rst_n and ring_rst_n can be asserted at any time, alone or together. Each
 is synchronized inside the block. After rst_n the loader drops beats through
 the next resp_last, so the estimator must send one beat with resp_last high,
 or a whole burst that is then dropped, before its first real burst. After
-ring_rst_n the ring ignores its first two ring_clk edges. Both resets must
-reach the block within one clk period (8.333 ns) of leaving their source,
-measured without clock latency, and they have no hold requirement.
+ring_rst_n the ring ignores its first two ring_clk edges. Inside the block
+each reset is bounded to one clk period (8.333 ns) from its pin, without
+clock latency, and has no hold check. Bound the chip's reset paths to the
+pins in the same way.
 
 Register ring
 -------------
@@ -341,7 +342,7 @@ The block leaves these to the chip:
 * Memory test is not reached through this block (see Scan and test).
 * The TopMetal2 supply straps at the pitch and height in the Power section,
   and their connection to the block's TopMetal1 straps.
-* One clk source for the three copies and its skew between them, and
-  resets that meet the bound in the Clocks and resets section.
+* One clk source for the three copies and its skew between them, and the
+  bound on the reset paths to the pins (see Clocks and resets).
 * Drivers, budgets and uncertainty on the ports, which the timing views
   leave out.
