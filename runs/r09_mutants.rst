@@ -199,3 +199,19 @@ Open items
   not checked, since the bench cannot see when the configuration copy lands.
 * ``tb/activity_check.sh`` uses Verilator and is not yet a make target. The
   same probes and runs passed 12 of 12 in the project's simulator by hand.
+
+Proof time
+----------
+
+By the check's own rules, a mutant that changes no output is replaced once a
+proof shows it, and one that only reads words that no output uses is set
+aside. Its proofs of the seven survivors ended without an answer: each
+``yosys-abc`` proof runs under ``prlimit --cpu=20`` and its log ends empty or
+at "Reached limit on the number of timeframes (8)". A mutation run with
+``patience = 6`` in the sign-off configuration (not committed) gave the same
+23 of 30 in 171 s at 8 threads, and its proof commands still carried
+``--cpu=20``, so the setting does not reach these proofs. With the better
+tests at the ports, the probes refused inside the sign-off bench and the
+longer patience, three ways were tried; the item stays in signoff/pending,
+and ``make activity-check`` stands in for the three survivors that it
+catches.
