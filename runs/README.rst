@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is a layout run at LANES = 8 that decided something, with a record
-of its own beside this page. Setup figures are at slow_1p08V_125C with the
+Each row is a run at LANES = 8 that decided something, with a record of its
+own beside this page. Setup figures are at slow_1p08V_125C with the
 5% OCV and the aging derate (late cell derate 1.113), hold at
 fast_1p32V_m40C. Area is the core area, and utilization the starting one.
 
@@ -89,4 +89,31 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - +0.059
      - 0
      - 0
+     - 2.283 (51.7%)
+   * - r09_mutants
+     - 3a9c20e
+     - RTL, testbench and mutation check
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r11_idle_power
+     - 3bdaabc
+     - own idle-power check on the r08 layout
+     -
+     -
+     -
+     -
+     -
+     - 2.283 (51.7%)
+   * - r12_size
+     - 51eeb6a
+     - synthesis by unit, cell census of the r07 and r08 layout
+     -
+     -
+     -
+     -
+     -
      - 2.283 (51.7%)
