@@ -99,6 +99,16 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      -
      -
      -
+   * - r10_handoff_views
+     - a3ef97d
+     - hand-off views of the r08 layout and their check in a three-copy
+       harness
+     -
+     -
+     -
+     -
+     -
+     - 2.283 (51.7%)
    * - r11_idle_power
      - 3bdaabc
      - own idle-power check on the r08 layout
