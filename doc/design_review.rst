@@ -166,6 +166,46 @@ runs/.
        whole configuration, old or new. Zero-delay simulation cannot tear a
        copy, so the run shows the outcome, and the four-cycle commit in the
        RTL is the fix.
+   * - N3
+     - The raw store is enabled outside the transform's schedule, or the
+       loader's clock gate stays open between bursts. No port changes, so
+       the idle-power target is missed without any output test failing, and
+       the mutation check's proofs do not decide such changes at this size.
+     - medium
+     - The plan states which root-level gate closes when and how many
+       enabled cycles each raw-store, bin-buffer and reorder macro takes in a
+       burst at K = 16 and A = 8.
+     - The activity check (``make activity-check``, r09), which counts the
+       macro enables and the gate enables through probes on every bench run,
+       and its self-test with the loader's gate held open.
+   * - N4
+     - A bubble tagged as a pass's first row loads a lane's accumulator one
+       cycle early. The result is the same today, because the bubble's term
+       is zero, so no port shows that the pass boundary moved.
+     - low
+     - The plan gives each pass as 16 A rows counted at the accumulate
+       enable, starting on a real row.
+     - The activity check's pass-length probe on every lane (r09).
+   * - N5
+     - The idle-power check extracted parasitics but passed none to the
+       power analysis, so wires were left out of both figures (34.1 mW full
+       load against 44.7 mW with them), and the two analyses then disagreed
+       by 30% on the scan flip-flops' internal power.
+     - medium
+     - The check reads the layout's SPEF in both analyses, quotes the layout
+       tool's figure and fails when OpenROAD's cross-check differs by more
+       than 2%. The cause of the difference is recorded in r11.
+     - The idle-power check and its self-test with the clock gates held open
+       (r11).
+   * - N6
+     - A timing view written by OpenROAD's write_timing_model leaves out the
+       OCV and aging derates, so the chip would time the block's ports 0.13 ns
+       more optimistic at the slow corner than sign-off does.
+     - high
+     - The views are measured on the flat routed block with the derates of
+       each corner, late and early, one corner a session.
+     - The view check (``make view-check``, r10), within 5 ps of flat
+       timing at the slow and fast corners, and its self-test.
 
 Minor correction made with R1 to R12: at 8 and 9 lanes the bin buffer's port
 paces a bin, and at 10 lanes the transform does.
