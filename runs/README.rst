@@ -127,3 +127,12 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      -
      -
      - 2.283 (51.7%)
+   * - r13_closure
+     - 9933f67
+     - whole sign-off and own checks from a clean checkout
+     - +0.557
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.283 (51.7%)
