@@ -172,10 +172,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block into one folder,
-build/colobus_spg/handoff, with a SHA256SUMS file. The views of run r10
-were built by the scripts of commit a3ef97d from the routed design of commit
-3e1bd0e. The final views will be built from the database of the closing
-sign-off run.
+build/colobus_spg/handoff, with a SHA256SUMS file. The release views
+(run r14, release 1.0, commit fa24c3a) were built from the routed database
+that the release sign-off judged, on a clean checkout.
 
 .. list-table::
    :header-rows: 1

@@ -136,3 +136,13 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (51.7%)
+   * - r14_release
+     - fa24c3a
+     - release 1.0: whole sign-off, release bars, hand-off views and their
+       check from a clean checkout
+     - +0.557
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.283 (51.7%)

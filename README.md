@@ -24,7 +24,7 @@ one class open, mutants, which stays in signoff/pending as a limit of the
 check (see Release 1.0). Every other check passes. The figures below come
 from `make signoff` on a clean checkout of commit 9933f67 (run r13), whose
 layout is that of r07 and r08 (commit 29adcc5), unless the row names another
-run. runs/ has the records.
+run; the release run r14 (commit fa24c3a) measured each of them again. runs/ has the records.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -47,15 +47,17 @@ run. runs/ has the records.
 | burst_cycles, K = 16, A = 8 | 81,000 or less | 77,873 | r13, 9933f67 |
 | line and branch coverage | 90% | lines 100% (737 of 737), branches 99.6% (264 of 265) | r13, 9933f67 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open, signoff/pending), 18 of 20 | r13, 9933f67; r09 |
-| hand-off views against flat timing, slow and fast corners | within 5 ps | 2.96 ps worst of 2,031 values a corner | r10, a3ef97d; r13 views from 9933f67 |
+| hand-off views against flat timing, slow and fast corners | within 5 ps | 2.96 ps worst of 2,031 values a corner | r14, fa24c3a |
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged v1.0. A clean checkout of commit 9933f67,
-whose design, flow and checks are those of the release, ran `make signoff`
-(r13), then `signoff run signoff/colobus_spg.toml --release`, which ends
-SIGNOFF FAIL on mutants alone with 28 checks passed, then `make handoff`,
-`make view-check` and `make view-check-selftest`, which pass.
+Release 1.0 is commit fa24c3a, tagged v1.0. A clean checkout of it, beside
+the locked limits, ran `make signoff` (SIGNOFF OPEN, 29 checks passed,
+mutants open), then `signoff run signoff/colobus_spg.toml --release`, whose
+bars allow nothing open (SIGNOFF FAIL on mutants alone, 29 passed), then
+`make handoff`, `make view-check` and `make view-check-selftest` on the same
+database, which pass (run r14). Every figure in the table above was measured
+again in r14 where r14 measures it, and is unchanged. Later commits add only this record.
 
 Closed: function (bench, coverage, gate-level simulation, equivalence of
 the synthesized and routed netlists), timing at every corner and mode,
