@@ -24,7 +24,8 @@ one class open, mutants, which stays in signoff/pending as a limit of the
 check (see Release 1.0). Every other check passes. The figures below come
 from `make signoff` on a clean checkout of commit 9933f67 (run r13), whose
 layout is that of r07 and r08 (commit 29adcc5), unless the row names another
-run; the release run r14 (commit fa24c3a) measured each of them again. runs/ has the records.
+run. The release run r14 (commit fa24c3a) measured the sign-off figures and
+own checks again. runs/ has the records.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
