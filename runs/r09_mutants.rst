@@ -84,7 +84,9 @@ u_lane_array.scaled_valid stuck at 1 in busy fell to the workload run. Since
 it fails the design check, it is not a result. The probes therefore stay out
 of the sign-off bench, and ``tb/activity_check.sh`` builds the bench with
 them and runs all twelve plusarg entries with ``+probes``, which makes the
-probes mandatory.
+probes mandatory. It was first built in Verilator, and since commit fb19dc9
+it runs on the project's simulator (``make activity-check``, in ``make ci``,
+about 10 s for the twelve runs).
 
 .. code-block:: text
 
