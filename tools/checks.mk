@@ -26,3 +26,25 @@ $(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb
 	@echo "flow: writing $@"
 	@DEF_DATABASE=$< DEF_FILE=$@ $(LAYPNR) -exit -no_splash -threads $(EQUIV_THREADS) \
 	    -log $(LOGS)/2_floorplan_def.log $(abspath scripts/database_def.tcl) > /dev/null
+
+# Prove the routed netlist against the RTL
+# The sign-off's own comparison leaves some lane product registers to random simulation; this
+# proves the whole routed netlist, with scan held off as in function.
+EQUIV_ROUTED_BUILD ?= $(FLOW_BUILD)/equiv_routed
+
+.PHONY: equiv-routed equiv-routed-selftest
+equiv-routed: $(DESIGN_OUT)/final.def
+	@$(MAKE) --no-print-directory equiv EQUIV_DATABASE=$(RESULTS)/6_final.odb EQUIV_BUILD=$(EQUIV_ROUTED_BUILD)
+
+# See the proof fail with one AND gate of the routed netlist turned into an OR gate
+equiv-routed-selftest: equiv-routed
+	@sed '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(EQUIV_ROUTED_BUILD)/in/net.v > $(EQUIV_ROUTED_BUILD)/damaged.v
+	@! cmp -s $(EQUIV_ROUTED_BUILD)/in/net.v $(EQUIV_ROUTED_BUILD)/damaged.v \
+	    || { echo "equiv-routed-selftest: FAIL, the damage was not applied"; exit 1; }
+	@if $(MAKE) --no-print-directory equiv EQUIV_CANDIDATE=$(abspath $(EQUIV_ROUTED_BUILD))/damaged.v \
+	    EQUIV_BUILD=$(EQUIV_ROUTED_BUILD)_damaged > $(EQUIV_ROUTED_BUILD)/damaged.log 2>&1; then \
+	    echo "equiv-routed-selftest: FAIL, the proof passed on the damaged netlist"; exit 1; \
+	else \
+	    grep -m 1 "Verdict" $(EQUIV_ROUTED_BUILD)/damaged.log | sed 's/.*Verdict/equiv-routed-selftest: verdict/'; \
+	    echo "equiv-routed-selftest: PASS, the proof fails on the damaged netlist"; \
+	fi
