@@ -48,7 +48,7 @@ signoff: flow-layout
 .PHONY: own-routed
 own-routed: $(DESIGN_OUT)/final.def
 	@status=0; \
-	for target in clock-report trunk-report layout-targets layout-targets-selftest; do \
+	for target in clock-report trunk-report layout-targets layout-targets-selftest equiv-routed equiv-routed-selftest; do \
 	    $(MAKE) --no-print-directory $$target || { echo "own-routed: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DEF=$(DESIGN_OUT)/final.def CHECKS_BUILD=build/checks/routed \
