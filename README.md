@@ -61,7 +61,8 @@ database, which pass (run r14). Every figure in the table above was measured
 again in r14 where r14 measures it, and is unchanged. Later commits add only this record.
 
 Closed: function (bench, coverage, gate-level simulation, equivalence of
-the synthesized and routed netlists), timing at every corner and mode,
+the synthesized and routed netlists, the routed one also by the project's
+own proof), timing at every corner and mode,
 clocks, electrical limits, crossings, structure, placement, routing,
 antennas, DRC, LVS, IR drop, power, the die-area goal and burst_cycles; the
 project's own checks (clock and trunk reports, layout targets, scan shift,
@@ -80,9 +81,11 @@ Open, each with its best figure and cause:
   on this design whatever the patience setting. Three ways were tried
   (r09). The row in signoff/pending starts with "tool:", and
   `make activity-check` stands in.
-* Equivalence of the routed netlist rests partly on simulation: 584 of
-  16,673 compare points, in the lanes' product registers, are matched over
-  20,000 random cycles rather than proved.
+* The sign-off's own comparison of the routed netlist with the RTL leaves
+  584 of 16,673 compare points, in the lanes' product registers, to 20,000
+  random cycles. The project's equivalence proof of the whole routed
+  netlist (`make equiv-routed`, with scan held off, in `make signoff` since
+  commit 1f95983) proves them, and fails on a netlist with one gate changed.
 * Metal density and fill are not checked at block level, and DRC and LVS
   treat the SRAMs as black boxes (doc/integration.rst lists what the chip
   must check).
@@ -99,7 +102,7 @@ Open, each with its best figure and cause:
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make cts`, `make route`, `make gds` | clock tree, routing and the merged GDS |
 | `make signoff` | everything from a clean checkout to GDS, the project's own checks on the routed design (`make own-routed`), then the whole sign-off |
-| `make clock-report`, `make trunk-report`, `make own-checks` | the own checks one by one: clock insertion and skew, trunks, scan shift, reset outputs, derates and idle power, with the scan-shift and idle-power self-tests |
+| `make clock-report`, `make trunk-report`, `make equiv-routed`, `make own-checks` | the own checks one by one: clock insertion and skew, trunks, the routed netlist's equivalence proof, scan shift, reset outputs, derates and idle power, with the self-tests |
 | `make activity-check`, `make activity-check-selftest` | the macro enables, idle clock-gate enables and pass lengths through probes on every bench run |
 | `make handoff`, `make view-check`, `make view-check-selftest` | the hand-off views of the routed block, and their check in a harness of three copies against flat timing |
 | `make synth-units`, `make cell-census` | the cell count by unit, and the cells that each layout step adds |
