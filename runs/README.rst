@@ -146,3 +146,12 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (51.7%)
+   * - r15_equiv_routed
+     - 1f95983
+     - equivalence proof of the routed netlist
+     -
+     -
+     -
+     -
+     -
+     - 2.283 (51.7%)
