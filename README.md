@@ -85,7 +85,8 @@ Open, each with its best figure and cause:
   584 of 16,673 compare points, in the lanes' product registers, to 20,000
   random cycles. The project's equivalence proof of the whole routed
   netlist (`make equiv-routed`, with scan held off, in `make signoff` since
-  commit 1f95983) proves them, and fails on a netlist with one gate changed.
+  commit 1f95983, run r15) proves them, and fails on a netlist with one gate
+  changed.
 * Metal density and fill are not checked at block level, and DRC and LVS
   treat the SRAMs as black boxes (doc/integration.rst lists what the chip
   must check).
