@@ -57,8 +57,10 @@ the locked limits, ran `make signoff` (SIGNOFF OPEN, 29 checks passed,
 mutants open), then `signoff run signoff/colobus_spg.toml --release`, whose
 bars allow nothing open (SIGNOFF FAIL on mutants alone, 29 passed), then
 `make handoff`, `make view-check` and `make view-check-selftest` on the same
-database, which pass (run r14). Every figure in the table above was measured
-again in r14 where r14 measures it, and is unchanged. Later commits add only this record.
+database, which pass (run r14). Every figure in the table above that r14
+measures was measured again there, and is unchanged. Later commits add this
+record and the routed netlist's equivalence proof (r15), and change no
+design, constraint or layout file.
 
 Closed: function (bench, coverage, gate-level simulation, equivalence of
 the synthesized and routed netlists, the routed one also by the project's
