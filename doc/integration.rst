@@ -212,7 +212,10 @@ that the release sign-off judged, on a clean checkout.
      - resolved constraints of one mode at one corner
    * - clock trunks
      - colobus_spg_trunks.csv
-     - layer, width and length of each clock trunk segment
+     - length of each clock trunk segment and of each gate's hop to its
+       strong buffer (level ``hop``) by layer, width and required spacing,
+       with the least distance to another shape on that layer (empty where
+       none lies within 5 um)
    * - idle power
      - colobus_spg_idle_power.txt
      - the idle-power check's figures, method and verdict
