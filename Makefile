@@ -48,7 +48,7 @@ signoff: flow-layout
 .PHONY: own-routed
 own-routed: $(DESIGN_OUT)/final.def
 	@status=0; \
-	for target in clock-report trunk-report layout-targets layout-targets-selftest equiv-routed equiv-routed-selftest; do \
+	for target in clock-report trunk-report trunk-report-selftest layout-targets layout-targets-selftest equiv-routed equiv-routed-selftest; do \
 	    $(MAKE) --no-print-directory $$target || { echo "own-routed: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DEF=$(DESIGN_OUT)/final.def CHECKS_BUILD=build/checks/routed \
@@ -71,9 +71,35 @@ $(DESIGN_OUT)/final.def $(DESIGN_OUT)/final.gds:
 clock-report: $(DESIGN_OUT)/final.def
 	$(REPORT_ENV) $(OPENROAD_RUN) scripts/clock_report.tcl
 
-# Check that the clock trunks run on Metal4 and Metal5 at double width
+# Check that the clock trunks run on Metal4 and Metal5 at double width and double spacing
 trunk-report: $(DESIGN_OUT)/final.def
 	$(REPORT_ENV) $(LAYOUT_RUN) scripts/trunk_report.tcl
+
+# See the trunk report fail on a signal wire put at single spacing beside a trunk, and on no other wire
+TRUNK_SELFTEST_DIR ?= $(DESIGN_OUT)/trunk_selftest
+
+.PHONY: trunk-report-selftest
+trunk-report-selftest: $(DESIGN_OUT)/final.def
+	@rm -rf $(TRUNK_SELFTEST_DIR) && mkdir -p $(TRUNK_SELFTEST_DIR)
+	@python3 scripts/damage_trunk_def.py $(DESIGN_OUT)/final.def $(TRUNK_SELFTEST_DIR)/damaged.def \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --expect $(TRUNK_SELFTEST_DIR)/expected.txt
+	@echo "trunk-report-selftest: report on the routed DEF"
+	@$(REPORT_ENV) $(LAYOUT_RUN) scripts/trunk_report.tcl > $(TRUNK_SELFTEST_DIR)/routed.log 2>&1; \
+	grep -q "^trunk_report: \(PASS\|FAIL$$\)" $(TRUNK_SELFTEST_DIR)/routed.log \
+	    || { echo "trunk-report-selftest: FAIL, no verdict on the routed DEF"; exit 1; }
+	@echo "trunk-report-selftest: report on the damaged DEF"
+	@if $(REPORT_ENV) REPORT_DEF=$(TRUNK_SELFTEST_DIR)/damaged.def $(LAYOUT_RUN) scripts/trunk_report.tcl \
+	    > $(TRUNK_SELFTEST_DIR)/damaged.log 2>&1; then \
+	    echo "trunk-report-selftest: FAIL, the report passed on the damaged DEF"; exit 1; \
+	fi
+	@cd $(TRUNK_SELFTEST_DIR) && grep "^trunk_report: FAIL ." routed.log > routed_failures.txt; \
+	grep "^trunk_report: FAIL ." damaged.log | grep -v -x -F -f routed_failures.txt > new_failures.txt; \
+	cat new_failures.txt; \
+	if [ "$$(wc -l < new_failures.txt)" -eq 1 ] && grep -q -F -f expected.txt new_failures.txt; then \
+	    echo "trunk-report-selftest: PASS, the report fails on the damaged trunk wire alone"; \
+	else \
+	    echo "trunk-report-selftest: FAIL, the report should fail on $$(cat expected.txt) alone"; exit 1; \
+	fi
 
 # Hand-off views of the routed block, each timing corner in a session of its own
 # Each corner entry: corner, the SRAMs' view of it, sign-off's capacitance scale, role.
