@@ -209,3 +209,109 @@ runs/.
 
 Minor correction made with R1 to R12: at 8 and 9 lanes the bin buffer's port
 paces a bin, and at 10 lanes the transform does.
+
+Release 1.1
+-----------
+
+The saturation status of release 1.1 was reviewed before its RTL was
+written, by a reviewer who had only the requirements, the change and the
+plan with the interface specification. The findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan named no reset for the bits that a bin carries and for the
+       burst's gathered bit. A clipped burst abandoned by rst_n in mid-bin
+       would leave a half's bit set, and the next clean burst would report 1.
+     - high
+     - Every new clk register is cleared by the clk domain's synchronized
+       reset, and the synchronizer by the ring domain's.
+     - Bench: a clipped burst abandoned by rst_n in mid-bin, then a clean
+       burst that must read 0.
+   * - S2
+     - "Loaded when the solver takes bin 31" left open whether bin 31's own
+       bit counts and whether the gathered bit clears. Either way a burst
+       limited only in bin 31, or a clean burst after a clipped one, reads
+       wrong.
+     - medium
+     - The plan gives the two load equations at the take of a bin's last
+       entry.
+     - Bench: a burst limited only in bin 31 with the solver stalling on its
+       last entry, and a clipped burst followed back to back by a clean one.
+   * - S3
+     - The release 1.0 bench reads back bit 7 and expects the bit that was
+       shifted in, so its runs fail on 1.1 once a burst clips.
+     - high
+     - The 1.1 bench models bit 7 as the flag with the specified timing.
+       Every other expectation of the twelve 1.0 runs is unchanged.
+     - The twelve bench runs of the 1.1 configuration.
+   * - S4
+     - The plan's 35 cells a part for the limit test was far too low: a
+       synthesis of both parts at every SHIFT from the accumulator took 231
+       cells, against a goal of 180 for the whole change.
+     - high
+     - The test is made on the scaled value that the lanes already hold,
+       real part and upper bound only (S5), and the size goal is set from
+       the synthesis of the changed RTL.
+     - The ECO's cell count in its sign-off (goal cells_added).
+   * - S5
+     - Every entry is a Gram sum, so no part is larger in magnitude than the
+       larger diagonal entry, whose imaginary part is 0. A burst limited only
+       in an imaginary part or below -32768 cannot be built, so logic for
+       those cases is untestable.
+     - medium
+     - The specification states the bound and its consequence (SHIFT 12 to
+       15 never limits). The lanes test the real part's upper bound, and the
+       model's check confirms the same flag on clean and limited bursts at
+       every SHIFT.
+     - The model check (saturation flag) and the bench's boundary cases at
+       SHIFT 0, 1, 10, 11 and 12.
+   * - S6
+     - The plan's limit test, read literally, compared the value before the
+       shift.
+     - low
+     - The plan gives the test on the scaled value, x >= 65535 with rounding
+       and x >= 32768 without.
+     - The bench's boundary cases.
+   * - S7
+     - The time of rst_n's effect on the flag was not stated, so an update
+       soon after a long reset had no defined outcome.
+     - low
+     - rst_n clears the flag at its assertion, and the age rule counts from
+       there.
+     - Bench: rst_n after a clipped burst, updates before and after three
+       ring_clk periods.
+   * - S8
+     - The age rule and the ring reset rule disagreed for an update on the
+       third edge after ring_rst_n.
+     - low
+     - The age rule holds from the fifth edge after the ring reset's
+       release.
+     - Bench: updates on the third, fourth and fifth edges after
+       ring_rst_n's release.
+   * - S9
+     - A synchronizer reset straight from the ring_rst_n port would run two
+       edges early and capture the flag on the third edge.
+     - low
+     - The synchronizer takes the ring domain's synchronized reset.
+     - Bench, as S8.
+   * - S10
+     - "Changes exactly once for each burst" is false for two clipped bursts
+       in a row.
+     - low
+     - The flag is loaded once for each burst.
+     - Specification text.
+   * - S11
+     - Stitching the new flip-flops into the nearest chain lengthens one clk
+       chain, against chains of equal length.
+     - low
+     - The plan states that the clk chains differ by up to the 12 flip-flops
+       added, about 2% more shift cycles.
+     - The scan shift check on the ECO layout.

@@ -301,8 +301,8 @@ flip-flop.
      - read and write
      - 7
    * - [7]
-     - reserved, stored and shifted, no function
-     - read and write
+     - SATURATED, an entry of the last completed burst was limited
+     - read only
      - 0
    * - [11:8]
      - SHIFT
@@ -318,9 +318,10 @@ At each rising ring_clk edge:
 * ring_shift high: the segment shifts toward bit 0, ring_in enters bit 15,
   and bit 0 leaves on ring_out. A ring master therefore sends and receives
   the least significant bit first. ring_update is ignored.
-* ring_update high and ring_shift low: bits [11:0] become the new
-  configuration, which then travels to the clk domain, and bits [15:12] take
-  the present discard count. Bits [11:0] of the segment do not change.
+* ring_update high and ring_shift low: bits [11:8] and [6:0] become the new
+  configuration, which then travels to the clk domain, bit 7 takes the
+  saturation flag and bits [15:12] take the present discard count. Bits [11:8]
+  and [6:0] of the segment do not change.
 * both low: nothing changes.
 
 The discard count lives in the clk domain. It is cleared by rst_n and counts
@@ -328,6 +329,55 @@ each malformed burst, wrapping at 16. What an update captures is the count at
 most four ring_clk periods old. The count's synchronizers are in the ring
 domain and clear with ring_rst_n, so an update on the third or fourth edge
 after the ring reset's release captures 0.
+
+A ring master reads bit 7 and bits [15:12] by an update followed by 16
+shifts. What it shifts in at bit 7 is stored until the next update or shift
+and has no function.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+The saturation flag tells the software that sets SHIFT whether the last
+completed burst lost range. An entry is limited when sat16 (see `Function`_)
+changes its real part, its imaginary part or both, that is when (acc + r) >> s
+lies outside -32768 to 32767 for either part.
+
+A burst is completed at the rising clk edge at which the solver takes its last
+entry (sol_valid and sol_ready high, sol_bin = 31, sol_index = E-1). At that
+edge the flag is loaded with 1 if at least one of the burst's 32 E entries was
+limited and with 0 otherwise, and it keeps that value until the next burst is
+completed. The flag therefore always describes one whole burst, and under
+back-to-back bursts and solver stalls it is loaded once for each burst, at the
+edge that takes that burst's last entry.
+
+Because every entry is a sum of products of one bin's folded samples, no part
+of an off-diagonal entry (i,j) is larger in magnitude than the larger of the
+diagonal entries (i,i) and (j,j), whose imaginary parts are 0. An entry is
+therefore limited only in a burst in which the real part of a diagonal entry
+exceeds 32767, and a burst whose only limited value is an imaginary part, or a
+value below -32768, cannot occur. The largest diagonal value is 2^26, so
+SHIFT = 12 to 15 never limits, and at SHIFT = 11 only a full-scale code does
+(2^26 gives exactly 32768).
+
+* rst_n clears the flag at its assertion, like the discard count. A burst
+  abandoned by rst_n is never completed and leaves nothing in the flag, so the
+  flag stays 0 until the first burst accepted after the reset is completed.
+* A malformed burst sends no entry, so it is never completed and leaves the
+  flag unchanged.
+* ring_rst_n does not touch the flag itself. Bit 7 of the segment returns to
+  0, and the flag's synchronizer is cleared by the ring domain's synchronized
+  reset, so an update on the third or fourth ring_clk edge after the ring
+  reset's release captures 0.
+
+The flag reaches the ring_clk domain through a two-stage synchronizer. From
+the fifth ring_clk edge after the ring reset's release, an update captures the
+flag as it stood at most three ring_clk periods earlier. A change of the flag
+(by a completed burst, or by rst_n at its assertion) less than two ring_clk
+periods before the update is not yet captured, and a change between two and
+three periods before the update may be captured or not. To read the flag of a
+burst, update at least three ring_clk periods after its last entry was taken
+and before the next burst is completed. In release 1.0 bit 7 is a reserved
+read-and-write bit that an update leaves unchanged.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -358,7 +408,8 @@ two-stage synchronizer. Either reset can come alone, at any time.
 rst_n (clk domain):
 
 * Every clk-domain unit returns to idle. Bursts in flight are abandoned, and
-  entries not yet sent are lost. The discard count clears. sol_valid and
+  entries not yet sent are lost. The discard count and the saturation flag
+  clear. sol_valid and
   resp_ready are low from the first edge of the reset on.
 * After the release the clk side asks the ring side, by a synchronized level,
   to send its configuration again. resp_ready stays low until that copy is in
@@ -372,8 +423,8 @@ rst_n (clk domain):
 
 ring_rst_n (ring_clk domain):
 
-* The segment, the shadow and the pending update take the defaults. The
-  request falls, so a copy that is still in its four cycles is thrown away,
+* The segment, the shadow and the pending update take the defaults, and bit 7
+  returns to 0. The request falls, so a copy that is still in its four cycles is thrown away,
   and the clk domain keeps the configuration that it held. Bursts in flight
   are not affected.
 * The first two rising ring_clk edges after the release are ignored, so a

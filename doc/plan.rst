@@ -207,7 +207,8 @@ Clocks, resets and modes
 
 The two clocks are asynchronous. The only crossings are the ring handshake
 (request, acknowledge, resend), the configuration words that the handshake
-holds still, and the Gray-coded discard count. Each has a two-stage
+holds still, the Gray-coded discard count and, from release 1.1, the
+saturation flag. Each has a two-stage
 synchronizer or is qualified by one. Crossings and asynchronous inputs are
 bounded by one clk period, 8.333 ns.
 
@@ -614,3 +615,110 @@ The RTL is frozen at commit db8de0a, the last change that the reports
 called for (the ring's discard-count synchronizers reset by ring_rst_n).
 From then on an RTL change needs a reason from a report, a review finding or
 a failing test, and runs/ records it.
+
+Release 1.1: saturation status
+------------------------------
+
+Release 1.1 adds one read-only status bit, SATURATED, at bit 7 of the ring
+segment, where release 1.0 has a reserved bit. It tells the software that sets
+SHIFT for each timeslot whether an entry of the last completed burst was
+limited by sat16. The interface specification (Register ring, Saturation
+flag) gives its behaviour at the ports. Release 1.0 stays as it is, and
+release 1.1 is made from its routed database as a functional ECO, so the
+outline, the pins and every placed cell of 1.0 are kept.
+
+The limiter in the lane array knows whether it changed an entry, so the flag
+starts there and travels with the entries to the solver link. Every new clk
+register is cleared by the clk domain's synchronized reset, and the
+synchronizer by the ring domain's, as the existing registers of each domain
+are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers added
+     - clock
+     - function
+   * - lane array
+     - entry_clip
+     - west lanes' gated clock
+     - the entry in entry_data was limited
+   * - output stage
+     - half_clip (2)
+     - output gate
+     - an entry written into that half of the reorder macro was limited,
+       cleared when the half's last entry is read
+   * - output stage
+     - port_clip, landed_clip, capture_clip, queue_clip (3), sol_clip
+     - output gate
+     - the bin's bit, carried beside the existing last-entry marks to the
+       entry in sol_data
+   * - output stage
+     - burst_clip, saturated
+     - output gate
+     - the bins of the present burst taken so far, and the flag
+   * - register ring
+     - u_sync_saturated (2 stages)
+     - ring_clk
+     - the flag's two-stage synchronizer
+
+At each edge at which the solver takes an entry that carries the last mark
+of its bin, with the bin's bit sol_clip:
+
+* sol_bin = 31: saturated takes burst_clip or sol_clip, and burst_clip clears.
+* any other bin: burst_clip takes burst_clip or sol_clip.
+
+The bin's bit rides only on the entry with the last mark, because the output
+stage already carries that mark through the same registers in the same order.
+The solver takes entries strictly in order, bin 31 of one burst before bin 0
+of the next, so burst_clip never mixes two bursts. The output gate is open at
+the edge that takes the last entry (see Gate closing and macro activity), so
+the flag's register sees that edge. Bit 7 of the segment takes the
+synchronizer's output at an update, as bits [15:12] take the discard count.
+
+The limit test looks only at the real part's upper bound. As the interface
+specification shows (Saturation flag), a burst limits an imaginary part or a
+lower bound only together with the real part of a diagonal entry, so this
+gives the specified flag for every input at a fraction of the logic. With the
+scaled value x (the 28-bit value after the shift by s-1) and the rounding
+flag, the entry is limited when x >= 65535 with rounding (s > 0) and x >=
+32768 without (s = 0). The reference model computes the flag by the
+specification's own definition, and its check confirms that the real part
+alone gives the same flag on every case.
+
+Expected size. The change adds 14 flip-flops, which scan makes scan
+flip-flops. The limit test compares one 28-bit register with one of two
+constants, about 20 cells. The bit per half, its carrying beside the last
+marks through the queue, and the burst's flag take about 30 cells of muxes
+and gates, and the ring's update one mux. So about 65 cells and, with a few
+buffers for slew, hold and chain links, at most 100. The nets rerouted are
+the new nets (about 80), the 29 scaled-value and rounding nets that gain a
+load, the leaves of clock, reset and scan enable that take the new flip-flops,
+and the chain links that are cut, about 140 in all. The estimate is set
+against the synthesis of the changed RTL before the first ECO run (see
+runs/).
+
+The ECO is a script on the routed 1.0 database (``make eco``):
+
+* The RTL, model, bench and test changes are patches in eco/, applied to a
+  copy of the repository's sources. The copy is synthesized with the frozen
+  settings.
+* Registers whose name is new, or whose input logic reads a new register,
+  are the changed registers. Their input logic, up to existing registers and
+  ports, is added to the database with new cells and nets, and existing
+  logic is kept where it serves. Cells of 1.0 logic that no longer drive
+  anything are removed.
+* New cells are placed in free sites beside the cells that they connect to,
+  with every 1.0 cell held in place. New flip-flops hang on the nearest
+  existing leaf of their own clock that has room, become scan flip-flops,
+  and are stitched into the nearest link of a chain of the same clock. The
+  synchronizer's first stage is followed in its chain by its own second
+  stage. The chains of clk then differ in length by up to the 12 flip-flops
+  added, about 2% more shift cycles on the longest.
+* The new and changed nets are routed incrementally, and only they are
+  repaired for timing, transition and hold.
+
+Its sign-off configuration (signoff/colobus_spg_sat.toml) has the same
+limits, starts its frozen check from the routed 1.0 design, and keeps pins,
+pin order, outline and placement.
