@@ -36,12 +36,15 @@ route: flow-route
 # Write the final DEF and the merged GDS into build/colobus_spg
 gds layout: flow-layout
 
-# Build everything from RTL, then run the project's own checks on the routed design and the
-# whole sign-off; both run to the end, and either failing fails the target
-signoff: flow-layout
+# Build release 1.0 from RTL and release 1.1 from its routed database, then run the project's own
+# checks on both layouts and the whole sign-off of each; all run to the end, and any failing fails
+# the target
+signoff: flow-layout eco-layout
 	@status=0; \
 	$(MAKE) --no-print-directory own-routed || status=1; \
+	$(MAKE) --no-print-directory eco-own-routed || status=1; \
 	signoff run signoff/colobus_spg.toml -j $(FLOW_THREADS) || status=1; \
+	signoff run signoff/colobus_spg_sat.toml -j $(FLOW_THREADS) || status=1; \
 	exit $$status
 
 # The project's own checks on the routed design
@@ -164,6 +167,9 @@ doc/layout.png: $(DESIGN_OUT)/final.def scripts/layout_picture.py
 	klayout -zz -rd def_file=$(DESIGN_OUT)/final.def -rd lefs="$(SYNTH_LEFS)" -rd png=$@ -rd image_width=560 \
 	    -r scripts/layout_picture.py
 
+# Release 1.1 ECO
+include eco/eco.mk
+
 # CI checks
 include tools/checks.mk
 include scripts/checks.mk
@@ -184,5 +190,10 @@ cases-check:
 signoff-function:
 	signoff run signoff/colobus_spg.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
+# Sign off the function of release 1.1: lock, design and bench on the patched sources
+.PHONY: signoff-function-sat
+signoff-function-sat: eco-src
+	signoff run signoff/colobus_spg_sat.toml --only lock,design,bench -j 6 --out build/signoff/function_sat
+
 # Run every CI check
-ci: model-check cases-check signoff-function activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early
+ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early

@@ -1,0 +1,93 @@
+{
+  "top": "colobus_spg",
+  "files": [
+    "build/eco/src/rtl/spg_sync.sv",
+    "build/eco/src/rtl/spg_reset_sync.sv",
+    "build/eco/src/rtl/spg_clock_gate.sv",
+    "build/eco/src/rtl/spg_sram_512x64.sv",
+    "build/eco/src/rtl/spg_sram_256x64.sv",
+    "build/eco/src/rtl/spg_sram_512x32.sv",
+    "build/eco/src/rtl/spg_ring.sv",
+    "build/eco/src/rtl/spg_loader.sv",
+    "build/eco/src/rtl/spg_raw_store.sv",
+    "build/eco/src/rtl/spg_transform.sv",
+    "build/eco/src/rtl/spg_bin_buffer.sv",
+    "build/eco/src/rtl/spg_lane.sv",
+    "build/eco/src/rtl/spg_lane_array.sv",
+    "build/eco/src/rtl/spg_output.sv",
+    "build/eco/src/rtl/spg_control.sv",
+    "build/eco/src/rtl/colobus_spg.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "colobus_spg_tb",
+    "files": [
+      "build/eco/src/tb/colobus_spg_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 7,
+    "plusargs": [
+      "+test=workload",
+      "+test=small",
+      "+test=updates",
+      "+test=ring_reset",
+      "+test=ring_race",
+      "+test=reset",
+      "+test=back_to_back",
+      "+test=stalls",
+      "+test=malformed",
+      "+test=a1k16 +seed=3",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/src/model/spg_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/colobus_spg.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
