@@ -54,18 +54,18 @@
     ],
     "seconds": 7,
     "plusargs": [
-      "+test=workload",
-      "+test=small",
-      "+test=updates",
-      "+test=ring_reset",
-      "+test=ring_race",
-      "+test=reset",
-      "+test=back_to_back",
-      "+test=stalls",
-      "+test=malformed",
-      "+test=a1k16 +seed=3",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +cases=build/eco/src/tests/cases/",
+      "+test=small +cases=build/eco/src/tests/cases/",
+      "+test=updates +cases=build/eco/src/tests/cases/",
+      "+test=ring_reset +cases=build/eco/src/tests/cases/",
+      "+test=ring_race +cases=build/eco/src/tests/cases/",
+      "+test=reset +cases=build/eco/src/tests/cases/",
+      "+test=back_to_back +cases=build/eco/src/tests/cases/",
+      "+test=stalls +cases=build/eco/src/tests/cases/",
+      "+test=malformed +cases=build/eco/src/tests/cases/",
+      "+test=a1k16 +seed=3 +cases=build/eco/src/tests/cases/",
+      "+test=random +seed=1 +cases=build/eco/src/tests/cases/",
+      "+test=random +seed=2 +cases=build/eco/src/tests/cases/"
     ]
   },
   "spec": "doc/interface.rst",
