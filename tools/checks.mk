@@ -6,13 +6,15 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_SECONDS ?= 1200
 EQUIV_DATABASE ?= $(RESULTS)/3_place.odb
 EQUIV_CANDIDATE ?=
+EQUIV_RTL_FILES ?= $(RTL_FILES)
+EQUIV_NEEDS ?= flow-place
 
 # Prove the placed, scan-stitched netlist against the RTL
 # Scan is held off as in function, and scan_out, which the RTL ties low, is left out on both sides.
 .PHONY: equiv
-equiv: flow-place
+equiv: $(EQUIV_NEEDS)
 	@EQUIV_WORK=$(EQUIV_BUILD) EQUIV_TOP=colobus_spg EQUIV_PARAMETERS="LANES=$(LANES)" \
-	EQUIV_RTL="$(abspath $(RTL_FILES))" EQUIV_LIBS="$(SYNTH_LIBS)" \
+	EQUIV_RTL="$(abspath $(EQUIV_RTL_FILES))" EQUIV_LIBS="$(SYNTH_LIBS)" \
 	EQUIV_DATABASE=$(EQUIV_DATABASE) EQUIV_CANDIDATE=$(EQUIV_CANDIDATE) \
 	EQUIV_CLOCKS="clk ring_clk" EQUIV_CONSTANTS="scan_en=0" EQUIV_DROP_PORTS=scan_out \
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) \
@@ -31,10 +33,11 @@ $(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb
 # The sign-off's own comparison leaves some lane product registers to random simulation; this
 # proves the whole routed netlist, with scan held off as in function.
 EQUIV_ROUTED_BUILD ?= $(FLOW_BUILD)/equiv_routed
+EQUIV_ROUTED_DATABASE ?= $(RESULTS)/6_final.odb
 
 .PHONY: equiv-routed equiv-routed-selftest
 equiv-routed: $(DESIGN_OUT)/final.def
-	@$(MAKE) --no-print-directory equiv EQUIV_DATABASE=$(RESULTS)/6_final.odb EQUIV_BUILD=$(EQUIV_ROUTED_BUILD)
+	@$(MAKE) --no-print-directory equiv EQUIV_DATABASE=$(EQUIV_ROUTED_DATABASE) EQUIV_BUILD=$(EQUIV_ROUTED_BUILD)
 
 # See the proof fail with one AND gate of the routed netlist turned into an OR gate
 equiv-routed-selftest: equiv-routed
