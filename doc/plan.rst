@@ -695,9 +695,9 @@ and gates, and the ring's update one mux. So about 65 cells and, with a few
 buffers for slew, hold and chain links, at most 100. The nets rerouted are
 the new nets (about 80), the 29 scaled-value and rounding nets that gain a
 load, the leaves of clock, reset and scan enable that take the new flip-flops,
-and the chain links that are cut, about 140 in all. The estimate is set
-against the synthesis of the changed RTL before the first ECO run (see
-runs/).
+and the chain links that are cut, about 140 in all and at most 300, since
+the router also reroutes some neighbours of a changed net. The goals in the
+ECO's sign-off configuration are the two upper figures.
 
 The ECO is a script on the routed 1.0 database (``make eco``):
 

@@ -91,8 +91,8 @@ eco-own-routed: eco-layout
 	for target in clock-report trunk-report trunk-report-selftest; do \
 	    $(MAKE) --no-print-directory $$target DESIGN_OUT=$(ECO_OUT) || { echo "eco-own-routed: $$target FAILED"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory equiv-routed-selftest RESULTS=$(ECO_RESULTS) DESIGN_OUT=$(ECO_OUT) \
-	    RTL_FILES="$(ECO_RTL_FILES)" EQUIV_ROUTED_BUILD=$(ECO_BUILD)/equiv_routed \
+	$(MAKE) --no-print-directory equiv-routed-selftest EQUIV_NEEDS= EQUIV_ROUTED_DATABASE=$(ECO_RESULTS)/6_final.odb \
+	    DESIGN_OUT=$(ECO_OUT) EQUIV_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_ROUTED_BUILD=$(ECO_BUILD)/equiv_routed \
 	    || { echo "eco-own-routed: equiv-routed FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DEF=$(ECO_OUT)/final.def CHECKS_BUILD=build/checks/eco \
 	    CHECKS_SIGNOFF=$(ECO_SIGNOFF) RESET_RTL_ROOT=$(ECO_SRC) || { echo "eco-own-routed: own-checks FAILED"; status=1; }; \

@@ -72,13 +72,14 @@ reason = "the shadow is held still while the request is high, and the staging re
 [frozen]
 start = "build/colobus_spg/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 adds the saturation status to the routed 1.0 block, which keeps its outline, pins and every placed cell"
+except = ["_59395_", "_59396_"]
+reason = "release 1.1 adds the saturation status to the routed 1.0 block, which keeps its outline, pins and every placed cell; the two cells excepted are the 1.0 hold mux of segment bit 7, which drives nothing once an update loads the flag there, so the ECO removes them"
 
 # Targets of the ECO
-# The plan estimates about 120 cells and 200 rerouted nets; the goals allow half as much again.
+# The plan estimates about 65 cells and 140 rerouted nets, and allows 100 cells and 300 nets.
 [[goal]]
 figure = "cells_added"
-max = 180
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
