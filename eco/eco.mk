@@ -95,9 +95,16 @@ eco-own-routed: eco-layout
 	    DESIGN_OUT=$(ECO_OUT) EQUIV_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_ROUTED_BUILD=$(ECO_BUILD)/equiv_routed \
 	    || { echo "eco-own-routed: equiv-routed FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DEF=$(ECO_OUT)/final.def CHECKS_BUILD=build/checks/eco \
-	    CHECKS_SIGNOFF=$(ECO_SIGNOFF) RESET_RTL_ROOT=$(ECO_SRC) || { echo "eco-own-routed: own-checks FAILED"; status=1; }; \
+	    CHECKS_SIGNOFF=$(ECO_SIGNOFF) RESET_RTL_ROOT=$(ECO_SRC) IDLE_POWER_DESIGN=eco/design.json || { echo "eco-own-routed: own-checks FAILED"; status=1; }; \
 	exit $$status
 
 # Judge the ECO with its own sign-off configuration
 eco-signoff: eco-layout
 	signoff run $(ECO_SIGNOFF) -j $(FLOW_THREADS)
+
+# Hand-off views of the ECO layout, and their check
+.PHONY: eco-handoff
+eco-handoff: eco-layout
+	@$(MAKE) --no-print-directory handoff DESIGN_OUT=$(ECO_OUT) IDLE_POWER_DESIGN=eco/design.json
+	@$(MAKE) --no-print-directory view-check DESIGN_OUT=$(ECO_OUT)
+	@$(MAKE) --no-print-directory view-check-selftest DESIGN_OUT=$(ECO_OUT)

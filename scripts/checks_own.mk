@@ -47,7 +47,8 @@ derate-check:
 	    --work $(CHECKS_BUILD)/derate --threads $(CHECKS_THREADS)
 
 # Compare idle standard-cell power with full load on the layout's netlist
-IDLE_POWER_ARGS = --layout $(CHECKS_DEF) --lefs $(SYNTH_LEFS) --libs $(CHECKS_TYPICAL_LIBS) \
+IDLE_POWER_DESIGN ?= design.json
+IDLE_POWER_ARGS = --design $(IDLE_POWER_DESIGN) --layout $(CHECKS_DEF) --lefs $(SYNTH_LEFS) --libs $(CHECKS_TYPICAL_LIBS) \
     --sram-models $(CHECKS_SRAM_MODELS) --sdc $(CHECKS_MODE_SDC) --set-rc $(PLATFORM_DIR)/setRC.tcl \
     --rc-rules $(PLATFORM_DIR)/rcx_patterns.rules --threads $(CHECKS_THREADS)
 

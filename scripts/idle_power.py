@@ -98,6 +98,7 @@ def main():
     parser.add_argument("--rc-rules", required=True, help="extraction rules for a routed layout")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--design", default="design.json", help="design description that names the bench")
     parser.add_argument("--open-gates", action="store_true",
                         help="simulate with every clock gate held open, which must fail the check")
     args = parser.parse_args()
@@ -111,12 +112,12 @@ def main():
         finish("FAIL", "openroad is not installed for the cross-check")
 
     # Check the inputs
-    with open("design.json") as stream:
+    with open(args.design) as stream:
         design = json.load(stream)
     bench = design["bench"]
     workload = next((entry for entry in bench["plusargs"] if "workload" in entry), None)
     if workload is None:
-        finish("FAIL", "design.json names no workload run")
+        finish("FAIL", f"{args.design} names no workload run")
     period = design["clocks"][0]["period_ns"]
     plusargs = shlex.split(workload) + [f"+period_ns={period}"]
     for path in [args.layout, args.set_rc, args.rc_rules] + args.lefs + args.libs + args.sram_models + \
