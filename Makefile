@@ -196,4 +196,4 @@ signoff-function-sat: eco-src
 	signoff run signoff/colobus_spg_sat.toml --only lock,design,bench -j 6 --out build/signoff/function_sat
 
 # Run every CI check
-ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early
+ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat eco-activity-check activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early

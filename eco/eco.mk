@@ -108,3 +108,8 @@ eco-handoff: eco-layout
 	@$(MAKE) --no-print-directory handoff DESIGN_OUT=$(ECO_OUT) IDLE_POWER_DESIGN=eco/design.json
 	@$(MAKE) --no-print-directory view-check DESIGN_OUT=$(ECO_OUT)
 	@$(MAKE) --no-print-directory view-check-selftest DESIGN_OUT=$(ECO_OUT)
+
+# Check the macro enables, clock-gate enables and pass lengths on the release 1.1 sources
+.PHONY: eco-activity-check
+eco-activity-check: eco-src
+	@cd $(ECO_SRC) && ACTIVITY_WORK=$(abspath $(ECO_BUILD))/activity ACTIVITY_THREADS=$(CHECKS_THREADS) tb/activity_check.sh
