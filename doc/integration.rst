@@ -123,8 +123,20 @@ Register ring
 
 The block's segment is 16 bits, shifted least significant bit first from
 ring_in toward ring_out. A ring_update takes the configuration and captures
-the discard count. Allow 16 ring_clk periods after an update before the
-first beat of a burst that must use it.
+the discard count and, from release 1.1, the saturation flag in bit 7. Allow
+16 ring_clk periods after an update before the first beat of a burst that
+must use it.
+
+The software that sets SHIFT reads the flag after each timeslot. Wait until
+the solver has taken the burst's last entry (bin 31, entry E-1), then at
+least three more ring_clk periods, and update and shift the segment out
+before the next burst completes. Bit 7 is 1 when an entry of that burst was
+limited by sat16, so SHIFT is too small for that signal level. Because only
+the diagonal entries can reach the limit, a 0 also means that no diagonal
+entry exceeded 32767 after scaling. A write into bit 7 has no function. The
+flag reads 0 after rst_n until a burst completes, and the discard count and
+the flag clear together. Release 1.0 blocks keep bit 7 as a plain stored
+bit, so software that serves both releases must not rely on it there.
 
 Scan and test
 -------------
@@ -142,26 +154,44 @@ domain, none inverts, and no chain needs a lockup latch.
      - scan in
      - scan out
      - shift clock
-     - flip-flops
-   * - 0, 2, 3, 4, 6, 7
+     - flip-flops, release 1.0
+     - flip-flops, release 1.1
+   * - 0, 2, 4, 6, 7
      - scan_in[n]
      - scan_out[n]
      - clk
      - 573 each
-   * - 1, 5
-     - scan_in[n]
-     - scan_out[n]
+     - 573 each
+   * - 1
+     - scan_in[1]
+     - scan_out[1]
      - clk
-     - 574 each
+     - 574
+     - 574
+   * - 3
+     - scan_in[3]
+     - scan_out[3]
+     - clk
+     - 573
+     - 584
+   * - 5
+     - scan_in[5]
+     - scan_out[5]
+     - clk
+     - 574
+     - 575
    * - 8
      - scan_in[8]
      - scan_out[8]
      - ring_clk
      - 54
+     - 56
 
 The hand-off gives the order of the flip-flops along each chain, from
 scan_in to scan_out, with their instance names in the routed netlist
-(4,640 flip-flops, run r10).
+(4,640 flip-flops in release 1.0, run r10, and 4,654 in release 1.1, run
+r16). Release 1.1 stitches its 14 new flip-flops into the nearest chain of
+their clock, so chain 3 is the longest and sets the shift length.
 
 The SRAMs are not on the scan chains, and their BIST pins are tied off
 inside the block. Memory test is therefore not reachable through this block,
