@@ -16,3 +16,20 @@ colobus_spg,setup_slack_ns,0.557305
 colobus_spg,synth_cells,35293
 colobus_spg,timed_endpoints,29209
 colobus_spg,wire_length_um,2.3418e+06
+colobus_spg_sat,bench_burst_cycles,77873
+colobus_spg_sat,bench_burst_end_ns,649821
+colobus_spg_sat,bench_burst_start_ns,913.464
+colobus_spg_sat,bench_idle_end_ns,684822
+colobus_spg_sat,cell_area_um2,650776
+colobus_spg_sat,core_area_um2,2.28319e+06
+colobus_spg_sat,die_area_um2,2.3875e+06
+colobus_spg_sat,excepted_endpoints,9396
+colobus_spg_sat,exceptions,13
+colobus_spg_sat,hold_slack_ns,0.059217
+colobus_spg_sat,max_delays_ns,8.333
+colobus_spg_sat,period_ns,8.333
+colobus_spg_sat,power_mw,78.5271
+colobus_spg_sat,setup_slack_ns,0.557304
+colobus_spg_sat,synth_cells,35745
+colobus_spg_sat,timed_endpoints,29293
+colobus_spg_sat,wire_length_um,2.35829e+06
