@@ -155,3 +155,32 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      -
      -
      - 2.283 (51.7%)
+   * - r16_eco
+     - 4d2d216
+     - release 1.1 ECO on the routed 1.0 database, its sign-off but the
+       bench classes, own checks and hand-off views
+     - +0.557
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.283 (51.7%)
+   * - r17_trunk_spacing
+     - 91fba23
+     - trunk spacing against twice the layer spacing on both layouts
+     -
+     -
+     -
+     -
+     -
+     - 2.283 (51.7%)
+   * - r18_release_1_1
+     - 3843de5
+     - release 1.1: make signoff of both releases and the ECO's hand-off
+       views from a clean checkout
+     - +0.557
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.283 (51.7%)

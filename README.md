@@ -19,13 +19,16 @@ purple, output stage cyan, control and ring red). The clock trunks, in black,
 run from the root at the south pins up the central channel to the
 root-level clock gates in the middle of the lane band and out to each unit.
 
-**The design is not signed off.** The whole sign-off ends SIGNOFF OPEN with
-one class open, mutants, which stays in signoff/pending as a limit of the
-check (see Release 1.0). Every other check passes. The figures below come
-from `make signoff` on a clean checkout of commit 9933f67 (run r13), whose
-layout is that of r07 and r08 (commit 29adcc5), unless the row names another
-run. The release run r14 (commit fa24c3a) measured the sign-off figures and
-own checks again. runs/ has the records.
+Release 1.1 adds a saturation status at bit 7 of the ring register, made as
+a functional ECO on the routed release 1.0 database (see Release 1.1).
+
+**The design is not signed off.** The whole sign-off of each release ends
+SIGNOFF OPEN with one class open, mutants, which stays in signoff/pending as
+a limit of the check. Every other check passes. The figures below are those
+of release 1.0, from `make signoff` on a clean checkout of commit 9933f67
+(run r13), whose layout is that of r07 and r08 (commit 29adcc5), unless the
+row names another run. The release run r14 (commit fa24c3a) measured the
+sign-off figures and own checks again. runs/ has the records.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -41,7 +44,7 @@ own checks again. runs/ has the records.
 | clock insertion, slow corner | 3.0 ns or less | 2.220 ns | r13 own clock report, 9933f67 |
 | clock skew, slow corner | 0.6 ns or less | 0.527 ns | r13 own clock report, 9933f67 |
 | SRAM to capture skew | 0.15 ns, or the SRAM clock ahead | every SRAM clock ahead of its captures | r13 own clock report, 9933f67 |
-| clock trunks | Metal4 and Metal5, double width | every trunk wire | r13 own trunk report, 9933f67 |
+| clock trunks | Metal4 and Metal5, double width and double spacing | every trunk wire (spacing measured since r17) | r13 own trunk report, 9933f67; r17, 91fba23 |
 | data and clock transition, slow corner | 0.8 ns, 0.4 ns | 0.721 ns worst data pin, 0.183 ns worst clock pin | r13, 9933f67 |
 | static IR drop per rail | 2.5% | 0.42% (VSS), 0.25% (VDD), fed at the TopMetal2 crossings | r13, 9933f67 |
 | idle standard-cell power | 15% of full load or less | 3.2% (1.415 mW against 44.651 mW), layout tool's analysis with extracted parasitics; OpenROAD's cross-check 3.2% | r13 own idle-power check, 9933f67; method in r11 |
@@ -59,8 +62,10 @@ bars allow nothing open (SIGNOFF FAIL on mutants alone, 29 passed), then
 `make handoff`, `make view-check` and `make view-check-selftest` on the same
 database, which pass (run r14). Every figure in the table above that r14
 measures was measured again there, and is unchanged. Later commits add this
-record and the routed netlist's equivalence proof (r15), and change no
-design, constraint or layout file.
+record, the routed netlist's equivalence proof (r15), the trunk spacing
+check (r17) and release 1.1, and change no release 1.0 design, constraint or
+layout file. The 1.0 layout that `make signoff` builds at the release 1.1
+commit is byte for byte the one of r14.
 
 Closed: function (bench, coverage, gate-level simulation, equivalence of
 the synthesized and routed netlists, the routed one also by the project's
@@ -97,6 +102,63 @@ Open, each with its best figure and cause:
 * The hand-off views have not been read by a chip-level run. The typical
   corner's views are written but not compared with flat timing.
 
+## Release 1.1
+
+Release 1.1 makes ring bit 7, reserved in release 1.0, the read-only
+SATURATED flag: 1 when an entry of the last completed burst was limited by
+sat16 (doc/interface.rst, Saturation flag; doc/integration.rst says how
+chip software reads it). It is a functional ECO on the routed 1.0 database,
+which keeps its outline, pins and every placed cell. The RTL, model, bench
+and vector changes are the patches in eco/, which `make eco` applies to a
+copy of the sources before it synthesizes the copy with the frozen settings
+and changes the routed database (tools/README.rst names the tool of each
+step). Release 1.0 still builds from the same checkout, unchanged. The ECO
+has its own sign-off configuration, signoff/colobus_spg_sat.toml, with the
+same limits, a frozen check that starts from the routed 1.0 design, and its
+own goals. The design review of the change is in doc/design_review.rst
+(S1 to S11).
+
+Release 1.1 is commit 3843de5, tagged v1.1. A clean checkout of it, beside
+the locked limits, ran `make signoff`, which built both releases and judged
+each (run r18), and `make eco-handoff` on the same database. The table gives
+the ECO's figures. Rows not listed are as in release 1.0.
+
+| target | goal or limit | measured | run, commit |
+|---|---|---|---|
+| cells added by the ECO | about 65 at the plan's estimate, at most 100 | 89 (14 flip-flops, 46 gates, 29 repair buffers); 2 cells of the 1.0 logic removed | r18, 3843de5; r16 |
+| nets rerouted | about 140, at most 300 | 216 | r18, 3843de5; r16 |
+| 1.0 cells moved or resized | none | 0 and 0, frozen check passing on pins, pin order, outline and placement | r18, 3843de5 |
+| routed setup slack, slow corner aged | +0.557 ns kept | +0.557 ns | r18, 3843de5 |
+| routed hold slack, fast corner | +0.059 ns kept | +0.059 ns | r18, 3843de5 |
+| clock insertion, slow corner | 2.220 ns kept, 3.0 ns limit | 2.221 ns | r18 own clock report, 3843de5 |
+| clock skew, slow corner | 0.527 ns kept, 0.6 ns limit | 0.522 ns | r18 own clock report, 3843de5 |
+| static IR drop, worst rail | 0.42% kept, 2.5% limit | 0.42% (5.040 mV against 4.999 mV in 1.0; the reason is in r16) | r18, 3843de5 |
+| clock trunks | Metal4 and Metal5, double width and double spacing | every trunk wire, least 0.420 um against 0.420 required on Metal5 | r18 own trunk report, 3843de5; r17 |
+| idle standard-cell power | 15% of full load or less | 3.2% (1.416 mW against 44.682 mW) | r18 hand-off idle power, 3843de5 |
+| scan chains | every chain shifts | 9 chains, 4,654 flip-flops, chain 3 at 584 | r18 own scan shift, 3843de5 |
+| burst_cycles, K = 16, A = 8 | 81,000 or less | 77,873 | r18, 3843de5 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open, signoff/pending), 18 of 20 | r18, 3843de5 |
+| hand-off views against flat timing | within 5 ps | 2.94 ps slow, 1.58 ps fast | r18, 3843de5 |
+
+Closed in release 1.1: the same classes as in release 1.0, and for the ECO
+the frozen check, the equivalence of the ECO netlist with the resynthesized
+patched RTL (by the sign-off and by the project's own proof), the crossings
+with the new synchronizer, the goals above, the bench of the twelve runs
+with the flag's tests, the own checks on the ECO layout and its hand-off
+views with their check. The clock trunks' double spacing is now measured on
+both layouts (r17).
+
+Open in release 1.1, with its best figure and cause:
+
+* Mutants: 24 of 30 caught against a bar of 26 (control logic 18 of 20,
+  passing). The six survivors are release 1.0's, change no port, and the
+  check's proofs cannot set them aside on this design. Both mutants drawn in
+  the new logic are caught, and `make eco-activity-check` catches three of
+  the survivors. The row in signoff/pending starts with "tool:".
+* As in release 1.0: no metal density or fill check at block level, SRAMs
+  as black boxes in DRC and LVS, no glitch power, typical views not
+  compared, and no chip-level run has read the views.
+
 ## Using the repository
 
 | command | what it does |
@@ -104,12 +166,18 @@ Open, each with its best figure and cause:
 | `make ci` | the CI checks: model self-check, the committed vectors against their generator, sign-off of lock, design, bench, coverage and mutants, the activity check and its self-test, the flow through detailed placement, equivalence of the placed netlist, the floorplan and scan target check and its self-test, and the early sign-off on the placed DEF |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make cts`, `make route`, `make gds` | clock tree, routing and the merged GDS |
-| `make signoff` | everything from a clean checkout to GDS, the project's own checks on the routed design (`make own-routed`), then the whole sign-off |
-| `make clock-report`, `make trunk-report`, `make equiv-routed`, `make own-checks` | the own checks one by one: clock insertion and skew, trunks, the routed netlist's equivalence proof, scan shift, reset outputs, derates and idle power, with the self-tests |
+| `make signoff` | both releases from a clean checkout: release 1.0 to GDS and release 1.1 by its ECO, the project's own checks on both layouts (`make own-routed`, `make eco-own-routed`), then the whole sign-off of each |
+| `make eco` | release 1.1: patch a copy of the sources, synthesize it, and apply the ECO to the routed 1.0 database, into `build/colobus_spg_sat/` |
+| `make eco-own-routed`, `make eco-handoff`, `make eco-activity-check` | the own checks, the hand-off views with their check, and the activity check, for release 1.1 |
+| `make clock-report`, `make trunk-report`, `make equiv-routed`, `make own-checks` | the own checks one by one: clock insertion and skew, trunk width and spacing, the routed netlist's equivalence proof, scan shift, reset outputs, derates and idle power, with the self-tests (`make trunk-report-selftest` and the others) |
 | `make activity-check`, `make activity-check-selftest` | the macro enables, idle clock-gate enables and pass lengths through probes on every bench run |
 | `make handoff`, `make view-check`, `make view-check-selftest` | the hand-off views of the routed block, and their check in a harness of three copies against flat timing |
 | `make synth-units`, `make cell-census` | the cell count by unit, and the cells that each layout step adds |
 | `make picture` | the layout picture above, drawn from the routed DEF |
+
+`make ci` also runs, for release 1.1, the patched model's check, the
+patched vectors against their generator, the sign-off of lock, design and
+bench of its configuration, and its activity check.
 
 `make ci` is the test command. It needs the installed tools that the CI
 script checks for: the sign-off command `signoff` (the project's sign-off;
@@ -141,4 +209,5 @@ run.
 | flow/ | ORFS settings, constraints by mode, the pin order, and the floorplan, power grid, scan, clock and route scripts |
 | scripts/ | the project's own checks of targets that the sign-off command does not measure, the hand-off views and reports |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| eco/ | release 1.1: the RTL, model and bench patches, the ECO's make rules, its scan netlist script and its design description |
+| signoff/ | the sign-off configurations of both releases, the locked limits and the pending list |
