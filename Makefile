@@ -189,6 +189,7 @@ view-check-selftest:
 # Release 1.1 ECO
 include eco/eco.mk
 include spare/spare.mk
+include trunk/trunk.mk
 
 # Draw the routed release 1.2 layout with its spare clusters
 picture: doc/layout.png

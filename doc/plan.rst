@@ -866,3 +866,108 @@ to the nearest leaf of the domain's reset tree, its scan enable to the scan
 enable tree, and its SCD into the nearest link of a chain of the same
 clock, which the link's net is cut for. The chain lengths and the hand-off
 scan description then change by the flip-flops used.
+
+Release 1.3: trunk drivers facing their gates
+---------------------------------------------
+
+Release 1.3 is the next base-layer tape-out of the block. It has the
+function, outline, pins, spares and margins of release 1.2, with the seven
+strong drivers of the clock trunk placed so that the hop from each
+root-level gate (and from the free branch's buffer) to its driver meets the
+trunk rule of the Targets (clock trunks). Releases 1.0, 1.1 and 1.2 stay as
+they are.
+
+Cause. The clock trunk script places each gate 6 um left of the centre of
+the gate cluster and its sg13g2_buf_16 driver 6 um right of it, in seven
+consecutive rows (y = 544.32 to 567.00 um). The gates' outputs stand at
+x = 864.73 to 865.12 um, at their right edges. The driver's input pin A
+lies 0.56 to 1.74 um from one end of the 12 um cell, and in every row that
+end is the far one, at x = 877.62 to 878.80 um, so each hop crosses the
+whole driver: 13.3 um between the pins' centres (17.1 um for the free
+branch, whose sg13g2_buf_2 output stands at x = 860.83 to 861.39 um). The router draws it
+on Metal3 at single width, and the trunk report fails it beyond the 7.5 um
+pin reach. A via stack to Metal4 at double spacing beside each input would
+need seven stacks in one 1.2 um column, which release 1.2 showed has no
+room.
+
+Arrangement. Each driver is turned in place about its vertical axis (R0 to
+MY, MX to R180), so that its box, its row and its neighbours stay as they
+are and its input pin comes to x = 867.92 to 869.10 um, at the end facing
+its gate. The gate's output and the driver's input are then 2.80 um apart at their
+edges (3.6 um between centres),
+with one 1.92 um cell (or fill) between them. The free branch's buffer
+slides 2.88 um right over fill sites (x = 862.56 to 865.44 um in row
+y = 567.00 um) to abut the cell before its driver, which brings its output
+to x = 863.71 to 864.27 um, 3.65 um from the turned driver's input. The
+driver's output pin X, 7.40 um long, comes to x = 871.19 to 878.59 um, and
+its via stacks to the trunk on Metal4 and Metal5 stand along it as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - move
+     - count
+   * - clock_loader_driver, clock_transform_driver, clock_bin_driver,
+       clock_lanes_west_driver, clock_lanes_east_driver,
+       clock_output_driver, clock_free_driver
+     - turned in place
+     - 7
+   * - clock_free_gate
+     - slid 2.88 um right over fill
+     - 1
+   * - any other cell
+     - none: no cell is displaced, only fill is taken out and put back
+     - 0
+
+trunk/moves.tsv lists these cells with the reason for each, and the frozen
+check of the release 1.3 sign-off excepts them alone.
+
+The hop. Each hop then runs about 2.8 to 4 um between the pins, all of it
+within the 7.5 um pin reach of the gate's output and of the driver's input,
+so it is pin access: on Metal2 and Metal3 at single width and spacing, with
+no wire beyond the reach, no via stack to Metal4 and no double-spaced track
+needed. Expected per hop: 0 um beyond the pin reach, about 5 um of wire in
+all, least spacing at least the single spacing of its layer. The trunk
+segments from the drivers' outputs stay on Metal4 and Metal5 at double width
+and spacing, with tapers within the reach.
+
+Expected changes and goals. Each gated branch's hop loses about 8 um of
+Metal3 (the free branch's about 11 um), some 1 to 2 fF at the output of a
+size-1 gate or a sg13g2_buf_2, and each driver's output taper moves about
+3 um along its pin. Each branch's insertion at the slow corner is therefore
+expected to fall by up to 10 ps and to rise by no more than 5 ps, for
+rerouting of the trunk's end; trunk/branches.tsv gives each branch's release
+1.2 insertion and this range, and the clock report on the release 1.3
+layout checks it. The skew (0.521 ns) is expected within 10 ps of release
+1.2, and the clock transition at the sinks (0.183 ns) within 5 ps, since no
+leaf changes. No cell is needed: at most 20 repair buffers may be added,
+only where margin was lost. The nets rerouted are the seven hops, the seven
+trunks from the drivers, the root trunk (the free branch's buffer moves on
+it) and the neighbours that the router moves off the turned drivers' new
+pin shapes: about 40 expected, 150 at most. The goals of the release 1.3
+sign-off are: cells moved 8 at most, cells added 20 at most, none removed
+or resized, nets rerouted 150 at most, setup and hold of release 1.2 kept
+(+0.576 and +0.059 ns, so at least 0.5755 and 0.0585 ns), and IR drop within
+0.425%.
+
+The stage (``make trunk-layout``) runs on the routed release 1.2 database:
+it holds every cell and net, takes the fill out, turns the drivers and
+slides the free branch's buffer as above, routes the touched nets
+incrementally (globally first, then in detail) with the trunk rule that
+their nets keep, repairs timing only where margin was lost, puts the fill
+back, checks that no cell outside trunk/moves.tsv moved, and writes the
+database, DEF, GDS and netlist. ``make trunk-scratch`` runs the same
+arrangement and route on a copy and stops before repair and fill, for the
+trunk report to read the hops first. The routing settings of the three
+stages on a routed block are in flow/eco_route.tcl, with the reason for each
+value that differs from the base flow.
+
+The next full build. A derivative built from RTL places the pairs in its
+clock trunk script with the procedures of flow/clock_pairs.tcl: each driver
+beside its gate, turned so that its input faces the gate
+(face_driver_to_gate), and the free branch's buffer slid against its driver
+(slide_gate_to_driver), before the first legalization. The trunk report
+runs on its routed layout with the pin reach of 7.5 um, so that a hop beyond
+it fails the build's own checks again. Release 1.0's clock trunk script is
+left as it is, so that release 1.0 still rebuilds byte for byte.

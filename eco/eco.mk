@@ -63,7 +63,7 @@ eco-netlist: $(ECO_BUILD)/colobus_spg_scan.v
 
 # Apply the ECO to the routed 1.0 database, then write the final views as the flow does
 $(ECO_BUILD)/layout.sha256: FORCE $(ECO_BUILD)/colobus_spg_scan.v
-	@$(call update_stamp,$@,$(ECO_BUILD)/colobus_spg_scan.v tools/eco_layout.tcl $(RESULTS)/6_final.odb)
+	@$(call update_stamp,$@,$(ECO_BUILD)/colobus_spg_scan.v tools/eco_layout.tcl flow/eco_route.tcl $(RESULTS)/6_final.odb)
 
 $(ECO_RESULTS)/6_final.def: $(ECO_BUILD)/layout.sha256
 	@rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)

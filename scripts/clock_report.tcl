@@ -150,6 +150,137 @@ foreach sram [[ord::get_db_block] getInsts] {
         [$sram getName] $macro_arrival [llength $offsets] $low $high $skew $verdict [expr {$checked ? "" : " (not checked)"}]]
 }
 
+# Give each branch of clk below the root buffer its insertion, and check it when a range is given
+# A branch is everything below one root-level gate or the free branch's buffer. The clock network is
+# followed through the buffers, inverters and clock gates to the sinks timed above. With
+# CLOCK_BRANCH_EXPECT naming a table of branch, reference insertion and the least and most change
+# allowed (all in ns), each branch must lie in its range, and a branch missing from either side fails.
+proc clock_fanout {net} {
+    set sinks {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]) && $pin eq "A"
+                || [string match sg13g2_*lgcp* $master] && $pin eq "CLK"} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            } else {
+                lappend sinks "[string map {\\ {}} [$inst getName]]/$pin"
+            }
+        }
+    }
+    return $sinks
+}
+set block [ord::get_db_block]
+set clk_term [$block findBTerm clk]
+set branch_rows {}
+if {$clk_term ne "NULL" && [info exists latency(clk)]} {
+    set root_loads {}
+    foreach iterm [[$clk_term getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend root_loads [$iterm getInst]
+        }
+    }
+    if {[llength $root_loads] == 1} {
+        set root_out ""
+        foreach iterm [[lindex $root_loads 0] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set root_out [$iterm getNet]
+            }
+        }
+        foreach iterm [$root_out getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set gate [$iterm getInst]
+            set first ""
+            set last ""
+            set count 0
+            foreach out [$gate getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+                    continue
+                }
+                foreach sink [clock_fanout [$out getNet]] {
+                    if {![dict exists $latency(clk) $sink]} {
+                        continue
+                    }
+                    set arrival [dict get $latency(clk) $sink]
+                    incr count
+                    if {$last eq "" || $arrival > $last} {
+                        set last $arrival
+                    }
+                    if {$first eq "" || $arrival < $first} {
+                        set first $arrival
+                    }
+                }
+            }
+            if {$count} {
+                lappend branch_rows [list [$gate getName] $count $first $last]
+                puts [format "clock_report: branch %-24s %4d sinks, insertion %.4f ns, earliest %.4f ns" \
+                    [$gate getName] $count $last $first]
+            }
+        }
+    }
+}
+if {[info exists ::env(CLOCK_BRANCH_EXPECT)] && $::env(CLOCK_BRANCH_EXPECT) ne ""} {
+    set expected [dict create]
+    set stream [open $::env(CLOCK_BRANCH_EXPECT)]
+    while {[gets $stream line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq "" || [string match "branch*" $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 1]]
+            || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]} {
+            lappend failures "branch table: cannot read '$line'"
+            continue
+        }
+        dict set expected {*}[lrange $fields 0 0] [lrange $fields 1 3]
+    }
+    close $stream
+    if {![dict size $expected]} {
+        lappend failures "branch table $::env(CLOCK_BRANCH_EXPECT) holds no branch"
+    }
+    set found [dict create]
+    foreach row $branch_rows {
+        lassign $row gate count first last
+        dict set found $gate 1
+        if {![dict exists $expected $gate]} {
+            lappend failures "branch $gate: not in the branch table"
+            continue
+        }
+        lassign [dict get $expected $gate] reference low high
+        set change [expr {$last - $reference}]
+        set verdict [expr {$change >= $low - 1e-9 && $change <= $high + 1e-9 ? "within" : "outside"}]
+        puts [format "clock_report: branch %-24s change %+.4f ns from %.4f, %s %+.4f to %+.4f" \
+            $gate $change $reference $verdict $low $high]
+        if {$verdict eq "outside"} {
+            lappend failures [format "branch %s: insertion %.4f ns, a change of %+.4f ns from %.4f, outside %+.4f to %+.4f" \
+                $gate $last $change $reference $low $high]
+        }
+    }
+    foreach gate [dict keys $expected] {
+        if {![dict exists $found $gate]} {
+            lappend failures "branch $gate: in the branch table but not found"
+        }
+    }
+}
+
 # Give the verdict
 puts "clock_report: sinks listed in $work/clock_sinks.tsv"
 foreach failure $failures {

@@ -22,7 +22,7 @@ spare-sites: $(SPARE_BUILD)/spares.tsv
 
 # Add the clusters to the routed release 1.1 database, then write the final views as the flow does
 $(SPARE_BUILD)/layout.sha256: FORCE $(SPARE_BUILD)/spares.tsv $(ECO_RESULTS)/6_final.def
-	@$(call update_stamp,$@,$(SPARE_BUILD)/spares.tsv tools/spare_layout.tcl $(ECO_RESULTS)/6_final.odb)
+	@$(call update_stamp,$@,$(SPARE_BUILD)/spares.tsv tools/spare_layout.tcl flow/eco_route.tcl $(ECO_RESULTS)/6_final.odb)
 
 $(SPARE_RESULTS)/6_final.def: $(SPARE_BUILD)/layout.sha256
 	@rm -rf $(SPARE_RESULTS) $(SPARE_LOGS) && mkdir -p $(SPARE_RESULTS) $(SPARE_LOGS)
