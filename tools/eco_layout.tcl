@@ -35,11 +35,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Route as the flow does
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# Read the routing settings of the stages on a routed block (layers and resources, with reasons)
+source [file join [file dirname [info script]] .. flow eco_route.tcl]
 
 # Time the 1.0 design as routed
 # Repair later aims every changed path at this slack, so that the ECO costs no 1.0 margin.
@@ -292,7 +289,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
 
 # Route and extract, repair setup against the 1.0 slack and hold, then route again
-set route_args {-bottom_routing_layer Metal2 -top_routing_layer Metal5}
+set route_args $eco_detailed_route_args
 set extract_args [list -ext_model_file [need ECO_PLATFORM]/rcx_patterns.rules]
 set result [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
 puts "eco_layout: routed $result"

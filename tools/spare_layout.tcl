@@ -34,11 +34,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Route as the flow does
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# Read the routing settings of the stages on a routed block (layers and resources, with reasons)
+source [file join [file dirname [info script]] .. flow eco_route.tcl]
 
 # Time the release 1.1 design as routed
 extract_parasitics -for_timing -ext_model_file [need SPARE_PLATFORM]/rcx_patterns.rules
@@ -114,7 +111,7 @@ puts "spare_layout: $clusters clusters, $cells cells with $ties tie nets"
 check_placement
 
 # Route the tie nets and check the timing of what the new wires passed
-set route_args {-bottom_routing_layer Metal2 -top_routing_layer Metal5}
+set route_args $eco_detailed_route_args
 set extract_args [list -ext_model_file [need SPARE_PLATFORM]/rcx_patterns.rules]
 set result [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
 puts "spare_layout: routed $result"
