@@ -36,24 +36,26 @@ route: flow-route
 # Write the final DEF and the merged GDS into build/colobus_spg
 gds layout: flow-layout
 
-# Build release 1.0 from RTL and releases 1.1 and 1.2 from the routed databases before them, then
-# run the project's own checks on the three layouts and the whole sign-off of each. Every step runs
-# to the end, the own checks that failed are listed last, and any failure fails the target.
+# Build release 1.0 from RTL and releases 1.1, 1.2 and 1.3 from the routed databases before them,
+# then run the project's own checks on the four layouts and the whole sign-off of each. Every step
+# runs to the end, the own checks that failed are listed last, and any failure fails the target.
 OWN_FAILED ?= build/own_failed.txt
 
-signoff: flow-layout eco-layout spare-layout
+signoff: flow-layout eco-layout spare-layout trunk-layout
 	@mkdir -p $(dir $(OWN_FAILED)) && rm -f $(OWN_FAILED) && touch $(OWN_FAILED); \
 	status=0; \
 	$(MAKE) --no-print-directory own-routed || status=1; \
 	$(MAKE) --no-print-directory eco-own-routed || status=1; \
 	$(MAKE) --no-print-directory spare-own-routed || status=1; \
+	$(MAKE) --no-print-directory trunk-own-routed || status=1; \
 	signoff run signoff/colobus_spg.toml -j $(FLOW_THREADS) || status=1; \
 	signoff run signoff/colobus_spg_sat.toml -j $(FLOW_THREADS) || status=1; \
 	signoff run $(SPARE_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
+	signoff run $(TRUNK_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
 	if [ -s $(OWN_FAILED) ]; then \
 	    echo "signoff: own checks that failed:"; sed 's/^/    /' $(OWN_FAILED); \
 	else \
-	    echo "signoff: every own check passed on the three layouts"; \
+	    echo "signoff: every own check passed on the four layouts"; \
 	fi; \
 	exit $$status
 
@@ -88,7 +90,9 @@ clock-report: $(DESIGN_OUT)/final.def
 trunk-report: $(DESIGN_OUT)/final.def
 	$(REPORT_ENV) $(LAYOUT_RUN) scripts/trunk_report.tcl
 
-# See the trunk report fail on a signal wire put at single spacing beside a trunk, and on no other wire
+# See the trunk report fail on a signal wire put at single spacing beside a trunk, and on no other wire,
+# on a root taper stretched past the pin reach and, where TRUNK_HOP_SELFTEST names a hop, on that hop
+# carried past the pin reach
 TRUNK_SELFTEST_DIR ?= $(DESIGN_OUT)/trunk_selftest
 
 .PHONY: trunk-report-selftest
@@ -125,6 +129,22 @@ trunk-report-selftest: $(DESIGN_OUT)/final.def
 	    echo "trunk-report-selftest: PASS, the report fails on the damaged trunk wire and on the stretched taper"; \
 	else \
 	    echo "trunk-report-selftest: FAIL, the report did not name the stretched taper"; exit 1; \
+	fi
+	@if [ -n "$(TRUNK_HOP_SELFTEST)" ]; then \
+	    echo "trunk-report-selftest: report on a DEF with the hop $(TRUNK_HOP_SELFTEST) lengthened past the pin reach"; \
+	    python3 scripts/damage_trunk_taper.py $(DESIGN_OUT)/final.def $(TRUNK_SELFTEST_DIR)/long_hop.def \
+	        --lengthen-hop $(TRUNK_HOP_SELFTEST) --length 10 > $(TRUNK_SELFTEST_DIR)/long_hop_damage.log 2>&1 \
+	        || { cat $(TRUNK_SELFTEST_DIR)/long_hop_damage.log; echo "trunk-report-selftest: FAIL, no lengthened hop"; exit 1; }; \
+	    if $(REPORT_ENV) REPORT_DEF=$(TRUNK_SELFTEST_DIR)/long_hop.def $(LAYOUT_RUN) scripts/trunk_report.tcl \
+	        > $(TRUNK_SELFTEST_DIR)/long_hop.log 2>&1; then \
+	        echo "trunk-report-selftest: FAIL, the report passed on the lengthened hop"; exit 1; \
+	    fi; \
+	    if grep "^trunk_report: FAIL hop .*: $(TRUNK_HOP_SELFTEST) runs .* on Metal3 .* beyond the .* pin reach" \
+	        $(TRUNK_SELFTEST_DIR)/long_hop.log; then \
+	        echo "trunk-report-selftest: PASS, the report fails on the lengthened hop too"; \
+	    else \
+	        echo "trunk-report-selftest: FAIL, the report did not name the lengthened hop"; exit 1; \
+	    fi; \
 	fi
 
 # Hand-off views of the routed block, each timing corner in a session of its own
@@ -191,11 +211,11 @@ include eco/eco.mk
 include spare/spare.mk
 include trunk/trunk.mk
 
-# Draw the routed release 1.2 layout with its spare clusters
+# Draw the routed release 1.3 layout with its spare clusters and clock trunks
 picture: doc/layout.png
 
-doc/layout.png: $(SPARE_OUT)/final.def scripts/layout_picture.py
-	klayout -zz -rd def_file=$(SPARE_OUT)/final.def -rd lefs="$(SYNTH_LEFS)" -rd png=$@ -rd image_width=560 \
+doc/layout.png: $(TRUNK_OUT)/final.def scripts/layout_picture.py
+	klayout -zz -rd def_file=$(TRUNK_OUT)/final.def -rd lefs="$(SYNTH_LEFS)" -rd png=$@ -rd image_width=560 \
 	    -r scripts/layout_picture.py
 
 # CI checks
@@ -228,5 +248,10 @@ signoff-function-sat: eco-src
 signoff-function-spare: eco-src
 	signoff run $(SPARE_SIGNOFF) --only lock,design -j 6 --out build/signoff/function_spare
 
+# Sign off lock and design of release 1.3, whose sources are those of release 1.1
+.PHONY: signoff-function-trunk
+signoff-function-trunk: eco-src
+	signoff run $(TRUNK_SIGNOFF) --only lock,design -j 6 --out build/signoff/function_trunk
+
 # Run every CI check
-ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare eco-activity-check activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early
+ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare signoff-function-trunk eco-activity-check activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early

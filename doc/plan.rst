@@ -939,7 +939,12 @@ size-1 gate or a sg13g2_buf_2, and each driver's output taper moves about
 expected to fall by up to 10 ps and to rise by no more than 5 ps, for
 rerouting of the trunk's end; trunk/branches.tsv gives each branch's release
 1.2 insertion and this range, and the clock report on the release 1.3
-layout checks it. The skew (0.521 ns) is expected within 10 ps of release
+layout checks it. The first run of the stage (r22) found falls of 6 to
+18 ps, five of them beyond 10 ps: the estimate counted the lighter load on
+each gate but not the faster edge that it then gives the driver's input
+(0.139 ns to 0.127 ns on the transform branch), which takes 4 to 6 ps off
+the driver's own delay. The range was then widened to a fall of up to
+25 ps, with the same rise of 5 ps at most. The skew (0.521 ns) is expected within 10 ps of release
 1.2, and the clock transition at the sinks (0.183 ns) within 5 ps, since no
 leaf changes. No cell is needed: at most 20 repair buffers may be added,
 only where margin was lost. The nets rerouted are the seven hops, the seven

@@ -58,6 +58,23 @@ def stretch(text, name, length, units):
     return text[:start] + body + text[end:]
 
 
+def lengthen_hop(text, name, length, units):
+    # Carry a hop's first level Metal3 wire on past the far pin, at the default width
+    start, end = net_span(text, name)
+    body = text[start:end]
+    match = re.search(r"(NEW|\+ ROUTED) Metal3 \( (\d+) (\d+) \) \( (\d+) \* \)(?! RECT)", body)
+    if not match:
+        fail(f"{name} has no level Metal3 wire to lengthen")
+    x0, y, x1 = int(match.group(2)), int(match.group(3)), int(match.group(4))
+    far = max(x0, x1) + length
+    longer = f"{match.group(1)} Metal3 ( {min(x0, x1)} {y} ) ( {far} * )"
+    body = body[:match.start()] + longer + body[match.end():]
+    print(f"damage_trunk_taper: {name} runs Metal3 from {min(x0, x1) / units:.3f} to {far / units:.3f} um "
+          f"at y = {y / units:.3f} um")
+    print(f"damage_trunk_taper: the report must fail on {name} running on Metal3 beyond the pin reach")
+    return text[:start] + body + text[end:]
+
+
 def drop_rule(text, name):
     start, end = net_span(text, name)
     body, count = re.subn(r"\s*\+ NONDEFAULTRULE \S+", "", text[start:end], count=1)
@@ -75,9 +92,10 @@ def main():
     parser.add_argument("--stretch", metavar="NET", help="trunk segment net whose taper is lengthened")
     parser.add_argument("--length", type=float, default=12.0, help="um of Metal4 drawn at the default width")
     parser.add_argument("--drop-rule", metavar="NET", help="net whose non-default rule is removed")
+    parser.add_argument("--lengthen-hop", metavar="NET", help="hop net whose Metal3 wire is carried on by --length")
     args = parser.parse_args()
-    if not args.stretch and not args.drop_rule:
-        fail("give --stretch, --drop-rule or both")
+    if not args.stretch and not args.drop_rule and not args.lengthen_hop:
+        fail("give --stretch, --drop-rule or --lengthen-hop")
 
     text = args.def_file.read_text()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -89,6 +107,8 @@ def main():
         text = stretch(text, args.stretch, round(args.length * units), units)
     if args.drop_rule:
         text = drop_rule(text, args.drop_rule)
+    if args.lengthen_hop:
+        text = lengthen_hop(text, args.lengthen_hop, round(args.length * units), units)
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
     print(f"damage_trunk_taper: wrote {args.out}")

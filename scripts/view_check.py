@@ -23,6 +23,7 @@ SPACING_UM = 60.0
 CLOCKS = {"clk": 8.333, "ring_clk": 40.0}
 CORNERS = {
     "slow_1p08V_125C": "slow_1p08V_125C",
+    "typ_1p20V_25C": "typ_1p20V_25C",
     "fast_1p32V_m40C": "fast_1p32V_m55C",
 }
 MODE_PORTS = {"func": ["resp_*", "sol_*"], "shift": ["ring_*", "scan_*"]}
