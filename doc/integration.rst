@@ -204,11 +204,20 @@ Hand-off views
 ``make handoff`` writes the views of the routed block into one folder,
 build/colobus_spg/handoff, with a SHA256SUMS file. The release views
 (run r14, release 1.0, commit fa24c3a) were built from the routed database
-that the release sign-off judged, on a clean checkout. ``make eco-handoff``
-and ``make spare-handoff`` write those of releases 1.1 and 1.2 into
-build/colobus_spg_sat/handoff and build/colobus_spg_spare/handoff, and the
-release 1.2 views add the spare files (see Spare cells and metal-only
-fixes).
+that the release sign-off judged, on a clean checkout. ``make eco-handoff``,
+``make spare-handoff`` and ``make trunk-handoff`` write those of releases
+1.1, 1.2 and 1.3 into build/colobus_spg_sat/handoff,
+build/colobus_spg_spare/handoff and build/colobus_spg_trunk/handoff, and
+the views of releases 1.2 and 1.3 add the spare files (see Spare cells and
+metal-only fixes).
+
+Release 1.3 is the one to integrate. Its abstract, pins, pin order, scan
+chains and spares are those of release 1.2; only the seven strong drivers of
+the clock trunk are turned in place and the free branch's buffer moved
+2.88 um, inside the block. Each branch's clock insertion is 6 to 18 ps
+shorter than in release 1.2 (run r22), so the arcs of its timing views move
+by about as much against release 1.2's, and views of one release must not be
+mixed with the netlist or SPEF of another.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +261,10 @@ fixes).
        none lies within 5 um)
    * - trunk verdict
      - colobus_spg_trunk_verdict.txt
-     - the trunk report's verdict on the layout. It fails on every release,
-       because the seven hops run on Metal3 (README, Release 1.2)
+     - the trunk report's verdict on the layout. It passes on release 1.3
+       and fails on releases 1.0 to 1.2, whose seven hops from the
+       root-level gates to their strong buffers run on Metal3 beyond the
+       pin reach (README, Release 1.2 and Release 1.3)
    * - idle power
      - colobus_spg_idle_power.txt
      - the idle-power check's figures, method and verdict
@@ -330,9 +341,9 @@ View check
 ~~~~~~~~~~
 
 ``make view-check`` reads the views as you would and checks them against the
-routed design. It reads the abstract and the slow and fast timing views into
-OpenROAD with a harness of three copies in a row, at the 60 um spacing, and
-checks that:
+routed design. It reads the abstract and the slow, typical and fast timing
+views into OpenROAD with a harness of three copies in a row, at the 60 um
+spacing, and checks that:
 
 * every signal pin of the abstract lies on the outline, on the edge, layer
   and place in the sequence that the pin order gives, and equals the routed
@@ -345,8 +356,10 @@ checks that:
 * the port timing of each copy agrees with the flat routed timing within
   5 ps: setup and hold of resp\_ and sol\_ ports in the func mode, and of
   ring\_ and scan\_ ports in the shift mode, and clock to output at 0.020
-  and 0.035 pF, each at the slow and at the fast corner in a session of its
-  own, with the same SPEF
+  and 0.035 pF, each at the slow, the typical and the fast corner in a
+  session of its own, with the same SPEF (the typical corner since release
+  1.3; the views of earlier releases were compared at the slow and fast
+  corners only)
 * the scan chains traced in the netlist give the described ports, order and
   length, and every master placed in the routed DEF has its layout in the
   GDS

@@ -181,6 +181,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--table", help="reStructuredText table for the hand-off notes")
     parser.add_argument("--clusters", help="csv of the clusters for the hand-off")
+    parser.add_argument("--moved", help="tab-separated list of base cells that a later release moves on purpose")
     args = parser.parse_args()
     started = time.time()
     failures = []
@@ -489,15 +490,17 @@ def main():
             key = (sources[0][0], "A")
 
     # Trace a changed SCD net back through cells new since the base, to tell a buffered chain from a reordered one
+    # An even number of new inverters passes the shift data unchanged, as a buffer does
     new_buffers = {name for name, (master, x, y, orient) in components.items()
-                   if name not in base["components"] and re.match(r"^sg13g2_(buf_\d+|dlygate\w+)$", master)}
+                   if name not in base["components"] and re.match(r"^sg13g2_(buf_\d+|dlygate\w+|inv_\d+)$", master)}
     buffered = 0
     for name in base_flops:
         if name not in components:
             scan_faults.append(f"scan flip-flop {name} of the base is gone")
         elif members(base, (name, "SCD")) != members(layout, (name, "SCD")):
             sources, passed = driver(layout, (name, "SCD"), new_buffers)
-            if passed and sources == driver(base, (name, "SCD"), set())[0]:
+            inverters = sum(1 for cell in passed if components[cell][0].startswith("sg13g2_inv_"))
+            if passed and inverters % 2 == 0 and sources == driver(base, (name, "SCD"), set())[0]:
                 buffered += 1
                 say(f"scan link to {name} SCD buffered by {' and '.join(passed)}, from the same driver as in "
                     f"the base, so the chain order is unchanged")
@@ -578,8 +581,18 @@ def main():
         placed += [f"{name} overlaps the base cell {fixed[other][0]}" for other in hit]
         hit = np.flatnonzero((boxes[:, 0] < x2) & (boxes[:, 2] > x1) & (boxes[:, 1] < y2) & (boxes[:, 3] > y1))
         placed += [f"{name} overlaps {names[other]}" for other in hit if other > index]
-    moved = [f"base cell {name} moved or changed" for name, master, x, y, orient in fixed
-             if components.get(name) != (master, x, y, orient)]
+    planned = set()
+    if args.moved:
+        for line in Path(args.moved).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                planned.add(line.split("\t")[0])
+        if not planned:
+            raise Unreadable(f"no cell listed in {args.moved}")
+    moved_names = [name for name, master, x, y, orient in fixed if components.get(name) != (master, x, y, orient)]
+    moved = [f"base cell {name} moved or changed" for name in moved_names
+             if name not in planned or components.get(name, (None,))[0] != base["components"][name][0]]
+    if planned:
+        say(f"{len(set(moved_names) & planned)} base cells moved as {args.moved} allows, of {len(planned)} listed")
     fail_list(placed, "placement faults")
     fail_list(moved, "base cells moved")
     say(f"{len(names)} spare and tie cells against {len(plan['keep_out_um'])} keep-out boxes and "

@@ -4,7 +4,10 @@ SPARE_OUT ?= build/colobus_spg_spare
 SPARE_BASE ?= build/colobus_spg_sat/final.def
 SPARE_PLAN ?= spare/spares.json
 SPARE_SELFTEST_DIR = $(SPARE_OUT)/spare_selftest
-SPARE_REPORT = python3 scripts/spare_report.py --base $(SPARE_BASE) --lef $(SYNTH_LEFS) --plan $(SPARE_PLAN)
+# SPARE_MOVED lists base cells that a later release moves on purpose (release 1.3: trunk/moves.tsv)
+SPARE_MOVED ?=
+SPARE_REPORT = python3 scripts/spare_report.py --base $(SPARE_BASE) --lef $(SYNTH_LEFS) --plan $(SPARE_PLAN) \
+    $(if $(SPARE_MOVED),--moved $(SPARE_MOVED))
 
 .PHONY: spare-report spare-report-selftest
 

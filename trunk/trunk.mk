@@ -86,7 +86,7 @@ trunk-own-routed: trunk-layout
 	        || { echo "trunk-own-routed: $$target FAILED"; echo "release 1.3: $$target" >> $(OWN_FAILED); status=1; }; \
 	done; \
 	for target in spare-report spare-report-selftest; do \
-	    $(MAKE) --no-print-directory $$target SPARE_OUT=$(TRUNK_OUT) \
+	    $(MAKE) --no-print-directory $$target SPARE_OUT=$(TRUNK_OUT) SPARE_MOVED=$(TRUNK_MOVES) \
 	        || { echo "trunk-own-routed: $$target FAILED"; echo "release 1.3: $$target" >> $(OWN_FAILED); status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory equiv-routed-selftest EQUIV_NEEDS= EQUIV_ROUTED_DATABASE=$(TRUNK_RESULTS)/6_final.odb \
@@ -100,7 +100,7 @@ trunk-own-routed: trunk-layout
 # Hand-off views of the release 1.3 layout, and their check
 trunk-handoff: trunk-layout
 	@$(MAKE) --no-print-directory handoff DESIGN_OUT=$(TRUNK_OUT) IDLE_POWER_DESIGN=eco/design.json
-	@$(MAKE) --no-print-directory spare-report SPARE_OUT=$(TRUNK_OUT)
+	@$(MAKE) --no-print-directory spare-report SPARE_OUT=$(TRUNK_OUT) SPARE_MOVED=$(TRUNK_MOVES)
 	@cp $(TRUNK_OUT)/reports/spare_table.rst $(TRUNK_OUT)/handoff/colobus_spg_spares.rst
 	@cp $(TRUNK_OUT)/reports/spare_clusters.csv $(TRUNK_OUT)/handoff/colobus_spg_spare_clusters.csv
 	@cd $(TRUNK_OUT)/handoff && sha256sum colobus_spg* > SHA256SUMS && echo "trunk-handoff: spare table added to the views"
