@@ -50,3 +50,20 @@ colobus_spg_spare,setup_slack_ns,0.576265
 colobus_spg_spare,synth_cells,35745
 colobus_spg_spare,timed_endpoints,29293
 colobus_spg_spare,wire_length_um,2.3793e+06
+colobus_spg_trunk,bench_burst_cycles,77873
+colobus_spg_trunk,bench_burst_end_ns,649821
+colobus_spg_trunk,bench_burst_start_ns,913.464
+colobus_spg_trunk,bench_idle_end_ns,684822
+colobus_spg_trunk,cell_area_um2,667717
+colobus_spg_trunk,core_area_um2,2.28319e+06
+colobus_spg_trunk,die_area_um2,2.3875e+06
+colobus_spg_trunk,excepted_endpoints,9396
+colobus_spg_trunk,exceptions,13
+colobus_spg_trunk,hold_slack_ns,0.059217
+colobus_spg_trunk,max_delays_ns,8.333
+colobus_spg_trunk,period_ns,8.333
+colobus_spg_trunk,power_mw,78.5524
+colobus_spg_trunk,setup_slack_ns,0.582214
+colobus_spg_trunk,synth_cells,35745
+colobus_spg_trunk,timed_endpoints,29293
+colobus_spg_trunk,wire_length_um,2.37928e+06
