@@ -215,3 +215,14 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (51.7%)
+   * - r22_trunk_drivers
+     - 2af4b13
+     - release 1.3: the seven trunk drivers turned on the routed release
+       1.2 database, every hop within the pin reach, sign-off open on
+       mutants alone
+     - +0.582
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.283 (51.7%)
