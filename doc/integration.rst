@@ -93,7 +93,8 @@ Clocks and resets
 
 Drive clk from a strong buffer (the budgets assume sg13g2_buf_8) and give
 every copy the same source. The block's insertion delay is at most 3.0 ns at
-the slow corner (2.220 ns, run r08). ring_clk runs at 25 MHz and has no phase
+the slow corner (2.220 ns in release 1.0, run r08; 2.212 ns in release
+1.3, run r22). ring_clk runs at 25 MHz and has no phase
 relation to clk.
 
 .. list-table::
@@ -217,7 +218,11 @@ the clock trunk are turned in place and the free branch's buffer moved
 2.88 um, inside the block. Each branch's clock insertion is 6 to 18 ps
 shorter than in release 1.2 (run r22), so the arcs of its timing views move
 by about as much against release 1.2's, and views of one release must not be
-mixed with the netlist or SPEF of another.
+mixed with the netlist or SPEF of another. In the release 1.3 trunk table
+each hop (level ``hop``) is Metal2 and Metal3 at 0.20 um, all of it within
+the pin reach, and each trunk segment's wire beyond the reach is on Metal4
+and Metal5 at 0.40 um (its rows at 0.20 um are pin access within the reach);
+the idle power is 3.2% of full load (1.417 mW against 44.710 mW, run r22).
 
 .. list-table::
    :header-rows: 1
