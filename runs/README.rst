@@ -226,3 +226,14 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (51.7%)
+   * - r23_release_1_3
+     - 6e5415c
+     - release 1.3: make signoff of the four releases from a clean
+       checkout, each open on mutants alone, the trunk report passing on
+       release 1.3 alone; the hand-off views of release 1.3 and their check
+     - +0.582
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.283 (51.7%)

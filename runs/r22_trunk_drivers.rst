@@ -52,8 +52,10 @@ cells of trunk/moves.tsv moved, the touched nets routed incrementally with
 the routing settings of flow/eco_route.tcl, setup repaired where the
 layout tool's estimate had lost 0.7 ps (0.6602 to 0.6595 ns, on a scan
 shift path that the flow's constraints time), the fill back. The repair
-added two inverters (rebuffer14066 and rebuffer14067) on the scan link into
-u_raw_store.capture[3][7], and the estimate rose to 0.6732 ns. The stage
+added two inverters (rebuffer14066 and rebuffer14067) at the output of
+u_transform.pair[34], which now drive both of its loads, the scan link into
+u_raw_store.capture[3][7] and the functional buffer load_slew10143 (the
+netlist as read in r23), and the estimate rose to 0.6732 ns. The stage
 checked that only the eight planned cells moved.
 
 The hops, before and after
@@ -176,9 +178,17 @@ are release 1.1's, and the row in signoff/pending starts with "tool:".
      - 0.425 at most
      - 0.4205
 
-Setup rose by 6 ps from release 1.2 (+0.5763 ns), as it does when the
-worst path's launch branch shortens more than its capture branch; the
-paths themselves were not read in this run.
+Setup rose by 6 ps from release 1.2 (+0.5763 ns). This run did not read
+the paths; r23 did. Release 1.2's worst path, u_transform.pair[34] to
+u_transform.product_b[21], starts at the flip-flop whose output the repair
+above passed through two inverters. Both of its loads stand about
+345 um north of it, and the inverters beside it now drive that wire: the
+flip-flop's clock-to-output delay fell from 628 to 439 ps and
+load_slew10143, reached by the inverter's sharper edge, from 403 to 350 ps,
+which more than pays for the two inverters (189 ps): the path gained
+54.5 ps. The block's worst path is now release 1.2's next one,
+u_lane_array.term_first to u_lane_array.g_lane[0].u_lane.acc_imag[27], at
++0.5822 ns in both releases.
 Hold stayed at +0.0592 ns. Fewer nets were rerouted than the plan expected,
 since the router moved almost no neighbours off the turned drivers' pins.
 
