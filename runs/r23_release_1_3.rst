@@ -207,5 +207,8 @@ What failed on the way
      - stopped during release 1.1's sign-off and run again beside the lock
        (the run above); the hand-off of that checkout is the one above
 
-Not run here: ``make ci`` (tried apart on a clean clone with an empty
-home, below), and ``--release``, whose bars would fail on mutants.
+Not run here: ``make ci``, and ``--release``, whose bars would fail on
+mutants. A trial of the CI script on a clean clone of commit 94df945 with an
+empty home, beside the locked limits, passed in 7 minutes 15 seconds, lock
+and design of the release 1.3 configuration among its checks; a clone away
+from the locked limits passed too, with lock not applicable.
