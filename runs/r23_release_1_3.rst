@@ -4,9 +4,9 @@ r23_release_1_3
 A clean checkout of commit 6e5415c beside the locked limits, with an empty
 build folder, ran ``make signoff``, which builds and judges the four
 releases: 114 minutes at the pinned 8 threads. Commit 6e5415c differs from
-the release 1.3 layout commit 2af4b13 and from d849332 (the sign-off rows of
-r22) only in documents, own-check reports and runs/, none of which a layout
-step reads. Each layout came out byte for byte as in its working build
+d849332, whose sign-off rows r22 wrote, only in documents and runs/;
+against 2af4b13, whose layout r22 built, it adds the sign-off
+configuration, the own checks, make rules and documents. Each layout came out byte for byte as in its working build
 (release 1.0 as in r14, 1.1 as in r18, 1.2 as in r19 and r21, 1.3 as in
 r22):
 

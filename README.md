@@ -289,8 +289,10 @@ seven hops alone; on release 1.3 every own check passed (run r23). Each
 layout is byte for byte the one of its working build, and every figure
 below that r23 measures came out as in r22. r23 also built the release 1.3
 hand-off views and ran the view check and its self-test on them. Commit
-6e5415c differs from 2af4b13, whose layout r22 ran, only in documents,
-reports and runs/. The table gives release 1.3's figures; rows not listed
+6e5415c differs from d849332, whose sign-off rows r22 wrote, only in
+documents and runs/; against 2af4b13, whose layout r22 built, it adds the
+sign-off configuration, the own checks, make rules and documents, and the
+release 1.3 layout is byte for byte the same. The table gives release 1.3's figures; rows not listed
 are as in release 1.2.
 
 | target | goal or limit | measured | run, commit |
