@@ -297,20 +297,20 @@ are as in release 1.2.
 
 | target | goal or limit | measured | run, commit |
 |---|---|---|---|
-| clock trunk hops, gate to strong driver | all trunk on Metal4 or Metal5 at double width and spacing, pin access only within 7.5 um of a pin | every hop pin access on Metal2 and Metal3 within the reach, 0 um beyond it (5.3 um of wire, 5.0 for the free branch; release 1.2: 11.6 and 15.4 um beyond on Metal3); least spacing 0.215 um against 0.210; trunk report PASS | r22 own trunk report, 2af4b13 |
-| cells moved | the 8 that the plan names, at most 8 | 8 (7 drivers turned in place, the free branch's buffer slid 2.88 um over fill), frozen check passing on pins, pin order, outline and placement | r22, 2af4b13 |
-| cells added, removed, resized | at most 20 repair buffers, none removed or resized | 2 (two inverters of a setup repair at the output of u_transform.pair[34], which drives a scan link), 0, 0 | r22, 2af4b13 |
-| nets rerouted | about 40, at most 150 | 19 | r22, 2af4b13 |
-| routed setup slack, slow corner aged | +0.576 ns kept | +0.582 ns | r22, 2af4b13 |
-| routed hold slack, fast corner | +0.059 ns kept | +0.059 ns (0.0592) | r22, 2af4b13 |
-| clock insertion by branch, slow corner | each within -25 to +5 ps of release 1.2 (the plan's -10 ps widened after the first run, r22) | -6.0 to -18.1 ps; 2.212 ns overall (release 1.2 2.222) | r22 own clock report, 2af4b13 |
-| clock skew and transition, slow corner | 0.6 ns and 0.4 ns; within 10 and 5 ps of release 1.2 | 0.518 ns and 0.183 ns (release 1.2 0.521 and 0.183) | r22 own clock report, 2af4b13 |
-| static IR drop, worst rail | 0.425% | 0.42% (0.4205%) | r22, 2af4b13 |
-| full-load power (sign-off, workload) | | 78.552 mW, as release 1.2 | r22, 2af4b13 |
-| idle standard-cell power | 15% of full load or less | 3.2% (1.417 mW against 44.710 mW) | r22 hand-off idle power, 2af4b13 |
-| spares | 59 clusters kept, reach kept | 59 clusters, 826 spares, reach 148.6 um and 97.4 um in the zones, all inputs tied | r22 own spare report, 2af4b13 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open, signoff/pending), 19 of 20, on release 1.1's sources | r22, 2af4b13 |
-| hand-off views against flat timing | within 5 ps | 2.94 ps slow, 2.10 ps typical, 1.58 ps fast | r22 view check, 2af4b13 |
+| clock trunk hops, gate to strong driver | all trunk on Metal4 or Metal5 at double width and spacing, pin access only within 7.5 um of a pin | every hop pin access on Metal2 and Metal3 within the reach, 0 um beyond it (5.3 um of wire, 5.0 for the free branch; release 1.2: 11.6 and 15.4 um beyond on Metal3); least spacing 0.215 um against 0.210; trunk report PASS | r22; r23 own trunk report, 6e5415c |
+| cells moved | the 8 that the plan names, at most 8 | 8 (7 drivers turned in place, the free branch's buffer slid 2.88 um over fill), frozen check passing on pins, pin order, outline and placement | r22; r23, 6e5415c |
+| cells added, removed, resized | at most 20 repair buffers, none removed or resized | 2 (two inverters of a setup repair at the output of u_transform.pair[34], which drives a scan link), 0, 0 | r22; r23, 6e5415c |
+| nets rerouted | about 40, at most 150 | 19 | r22; r23, 6e5415c |
+| routed setup slack, slow corner aged | +0.576 ns kept | +0.582 ns | r22; r23, 6e5415c |
+| routed hold slack, fast corner | +0.059 ns kept | +0.059 ns (0.0592) | r22; r23, 6e5415c |
+| clock insertion by branch, slow corner | each within -25 to +5 ps of release 1.2 (the plan's -10 ps widened after the first run, r22) | -6.0 to -18.1 ps; 2.212 ns overall (release 1.2 2.222) | r22; r23 own clock report, 6e5415c |
+| clock skew and transition, slow corner | 0.6 ns and 0.4 ns; within 10 and 5 ps of release 1.2 | 0.518 ns and 0.183 ns (release 1.2 0.521 and 0.183) | r22; r23 own clock report, 6e5415c |
+| static IR drop, worst rail | 0.425% | 0.42% (0.4205%) | r22; r23, 6e5415c |
+| full-load power (sign-off, workload) | | 78.552 mW, as release 1.2 | r22; r23, 6e5415c |
+| idle standard-cell power | 15% of full load or less | 3.2% (1.417 mW against 44.710 mW) | r22; r23 hand-off idle power, 6e5415c |
+| spares | 59 clusters kept, reach kept | 59 clusters, 826 spares, reach 148.6 um and 97.4 um in the zones, all inputs tied | r22; r23 own spare report, 6e5415c |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open, signoff/pending), 19 of 20, on release 1.1's sources | r22; r23, 6e5415c |
+| hand-off views against flat timing | within 5 ps | 2.94 ps slow, 2.10 ps typical, 1.58 ps fast | r22; r23 view check, 6e5415c |
 
 Closed in release 1.3: the clock trunk hops, which every earlier release
 misses (the trunk report passes on the release 1.3 layout and fails on its
