@@ -39,7 +39,10 @@ EQUIV_ROUTED_DATABASE ?= $(RESULTS)/6_final.odb
 equiv-routed: $(DESIGN_OUT)/final.def
 	@$(MAKE) --no-print-directory equiv EQUIV_DATABASE=$(EQUIV_ROUTED_DATABASE) EQUIV_BUILD=$(EQUIV_ROUTED_BUILD)
 
-# See the proof fail with one AND gate of the routed netlist turned into an OR gate
+# See the proof fail with one AND gate of the routed netlist turned into an OR gate, and with a
+# second damage that a caller gives as a sed script for a change that the first does not reach
+EQUIV_EXTRA_DAMAGE ?=
+
 equiv-routed-selftest: equiv-routed
 	@sed '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(EQUIV_ROUTED_BUILD)/in/net.v > $(EQUIV_ROUTED_BUILD)/damaged.v
 	@! cmp -s $(EQUIV_ROUTED_BUILD)/in/net.v $(EQUIV_ROUTED_BUILD)/damaged.v \
@@ -50,4 +53,16 @@ equiv-routed-selftest: equiv-routed
 	else \
 	    grep -m 1 "Verdict" $(EQUIV_ROUTED_BUILD)/damaged.log | sed 's/.*Verdict/equiv-routed-selftest: verdict/'; \
 	    echo "equiv-routed-selftest: PASS, the proof fails on the damaged netlist"; \
+	fi
+	@if [ -n "$(EQUIV_EXTRA_DAMAGE)" ]; then \
+	    sed '$(EQUIV_EXTRA_DAMAGE)' $(EQUIV_ROUTED_BUILD)/in/net.v > $(EQUIV_ROUTED_BUILD)/damaged_extra.v; \
+	    if cmp -s $(EQUIV_ROUTED_BUILD)/in/net.v $(EQUIV_ROUTED_BUILD)/damaged_extra.v; then \
+	        echo "equiv-routed-selftest: FAIL, the second damage ($(EQUIV_EXTRA_DAMAGE)) was not applied"; exit 1; \
+	    fi; \
+	    if $(MAKE) --no-print-directory equiv EQUIV_CANDIDATE=$(abspath $(EQUIV_ROUTED_BUILD))/damaged_extra.v \
+	        EQUIV_BUILD=$(EQUIV_ROUTED_BUILD)_damaged_extra > $(EQUIV_ROUTED_BUILD)/damaged_extra.log 2>&1; then \
+	        echo "equiv-routed-selftest: FAIL, the proof passed on the second damaged netlist"; exit 1; \
+	    fi; \
+	    grep -m 1 "Verdict" $(EQUIV_ROUTED_BUILD)/damaged_extra.log | sed 's/.*Verdict/equiv-routed-selftest: verdict/'; \
+	    echo "equiv-routed-selftest: PASS, the proof fails on the second damaged netlist ($(EQUIV_EXTRA_DAMAGE))"; \
 	fi
