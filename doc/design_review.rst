@@ -315,3 +315,107 @@ plan with the interface specification. The findings and their fixes:
      - The plan states that the clk chains differ by up to the 12 flip-flops
        added, about 2% more shift cycles.
      - The scan shift check on the ECO layout.
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (doc/plan.rst, Release 1.4) was read once more,
+fresh, before its sign-off run, with the interface specification, the RTL
+patch, the mapping table and the routed netlists of releases 1.3 and 1.4,
+for failures at the count's limits, at resets and in scan. The mapped logic
+was evaluated against the RTL's ``discard && !discards_full`` for all 16
+count values with and without a discard, and agrees in every case. The
+findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - rst_n clears all four Gray bits at once. With the count at 9 (1101)
+       and rst_n asserted within a ring_clk sampling window, the
+       synchronizers can take some bits before the clear and some after,
+       and an update reads 15 (1000) after nine bursts. This was possible in
+       every release, and the specification's four-period bound did not
+       cover it.
+     - medium
+     - The specification states that an update less than four ring_clk
+       periods after rst_n's assertion may read any value, and one four or
+       more periods after it reads 0 or the count since then.
+     - Bench: the count at 9, rst_n swept over the six ring_clk periods
+       before an update; any value inside the window, exactly 0 outside.
+   * - D2
+     - rst_n was tested only with the count still. rst_n on the edge that
+       counts the 15th burst, or one cycle after the count reached 15, had
+       no test.
+     - low
+     - Both cases are added; each must read 0 after the reset and 1 after
+       one more malformed burst.
+     - Bench: both cases, in the release 1.4 run of malformed bursts.
+   * - D3
+     - The equivalence proof's self-test damages a gate far from the fix, so
+       it does not show that the proof sees the new logic. The plan's margin
+       on the new paths was not measured.
+     - medium
+     - A second self-test of the release 1.4 proof turns spare_c08_nor1
+       into a NAND. The stage reports the worst setup and hold paths
+       through fix_discards_full and fix_discards_hold, and the run record
+       quotes them. The sign-off's gate-level runs include the new bench
+       cases on the routed netlist.
+     - ``make fix-own-routed`` (equivalence self-test on the fix), the
+       stage log, the sign-off's gatesim check.
+   * - D4
+     - The fix adds 50 to 140 um of wire to each bit of the Gray count.
+       Back-to-back discards change one bit per clk cycle, so a capture
+       stays among neighbouring counts only if the bits' paths into the
+       synchronizers differ by less than one clk period.
+     - low
+     - None needed: the constraints bound every path from clk registers to
+       ring_clk registers to one clk period (set_max_delay 8.333 ns), so the
+       bits cannot differ by more. The fix does not change the paths, only
+       the load on the count's outputs.
+     - The sign-off's timing check of the release 1.4 layout.
+   * - D5
+     - The plan's distances for the choice of c08 were measured to the wrong
+       pins, and ``_29612_`` does not run "as before": it now ends at the
+       mux, about 490 um from its driver against about 420 um to the cone.
+     - low
+     - The plan gives the measured distances and compares both clusters by
+       the wire that each adds (about 620 um for c08, 680 um for c04).
+     - The run record's routed lengths of the touched nets in releases 1.3
+       and 1.4.
+   * - D6
+     - "Spares used 4" and "nets touched 11" had no check.
+     - low
+     - The spare report counts the used spares by cluster and kind and
+       checks every mapped pin, and the stage prints the nets touched; the
+       run record quotes both.
+     - ``make fix-own-routed`` (spare report), the stage log.
+   * - D7
+     - Release 1.2's "Later fixes" describes resynthesized logic mapped kind
+       for kind on release 1.2. Release 1.4 keeps the routed cone, adds a
+       term and starts from release 1.3.
+     - low
+     - "Later fixes" allows a term added beside the routed logic, proved by
+       the equivalence checks, on the latest routed release.
+     - Plan text.
+   * - D8
+     - spare_c08_mux0 keeps its A1 on a tie net, so a later fix could take
+       it for a free spare.
+     - low
+     - A later fix starts from fix/mapping.tsv, whose spares the hand-off's
+       spare table lists as used. The spare report already fails on a spare
+       whose output drives a net that its mapping does not name.
+     - ``make fix-own-routed`` (spare report and its self-test).
+   * - D9
+     - Capture changes for the count: a scan pattern that loads 1000 with a
+       discard captures 1000 in release 1.4 and 0000 in release 1.3.
+     - low
+     - The integration notes state that any pattern set for the block is
+       generated from the release 1.4 netlist. The chains do not change.
+     - Scan shift on the release 1.4 layout (``make fix-own-routed``).

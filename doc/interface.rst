@@ -309,7 +309,7 @@ flip-flop.
      - read and write
      - 10
    * - [15:12]
-     - DISCARDS, malformed bursts counted modulo 16
+     - DISCARDS, malformed bursts since rst_n, stopping at 15
      - read only
      - 0
 
@@ -325,10 +325,23 @@ At each rising ring_clk edge:
 * both low: nothing changes.
 
 The discard count lives in the clk domain. It is cleared by rst_n and counts
-each malformed burst, wrapping at 16. What an update captures is the count at
+each malformed burst up to 15, where it stays until the next rst_n, so 15
+means fifteen or more malformed bursts since rst_n. The count is kept in
+Gray code, so a malformed burst changes one bit, and the count does not
+change once it reaches 15. What an update captures is the count at
 most four ring_clk periods old. The count's synchronizers are in the ring
 domain and clear with ring_rst_n, so an update on the third or fourth edge
 after the ring reset's release captures 0.
+
+rst_n clears all four bits of the Gray count at once, so an update less
+than four ring_clk periods after rst_n's assertion can capture some bits
+before the clear and some after. It may then read any value, 15 among them
+(nine malformed bursts are Gray 1101, and 1000 reads as 15). An update four
+or more ring_clk periods after rst_n's assertion captures 0, or the count
+of the malformed bursts since then.
+
+In releases 1.0 to 1.3 the count wraps at 16, so sixteen malformed bursts
+read back as 0. Release 1.4 stops it at 15.
 
 A ring master reads bit 7 and bits [15:12] by an update followed by 16
 shifts. What it shifts in at bit 7 is stored until the next update or shift

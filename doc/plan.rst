@@ -852,12 +852,16 @@ fill out, creates the clusters in the chosen sites, routes the tie nets
 incrementally, repairs timing only if the new wires cost margin, puts the
 fill back, and writes the database, DEF, GDS and netlist.
 
-Later fixes. A metal-only fix on release 1.2 rewires spares and keeps every
-cell and fill cell where it is, so its sign-off configuration keeps
-base_layers as well as pins, pin order and outline, and starts its frozen
-check from the routed release 1.2 design. The new logic is synthesized as
-for release 1.1 and mapped onto spares of the nearest clusters, kind for
-kind. A spare's input leaves its tie net and joins the new logic's net, its
+Later fixes. A metal-only fix on the latest routed release rewires spares
+and keeps every cell and fill cell where it is, so its sign-off
+configuration keeps base_layers as well as pins, pin order and outline, and
+starts its frozen check from that release's routed design. The new logic is
+synthesized as for release 1.1 and mapped onto spares of the nearest
+clusters, kind for kind. Where the resynthesized cone needs kinds that the
+clusters lack, or redoes logic that still serves, the fix may instead add
+only the new term beside the routed logic; the equivalence proof of the
+routed netlist against the new RTL, and the sign-off's comparison with the
+resynthesized netlist, judge it (release 1.4 does so). A spare's input leaves its tie net and joins the new logic's net, its
 output joins the net that it drives, and only the touched nets are routed
 again. A spare flip-flop that takes a register's place moves its clock pin
 from the tie net to the nearest leaf of its clock with room under the
@@ -976,3 +980,179 @@ beside its gate, turned so that its input faces the gate
 runs on its routed layout with the pin reach of 7.5 um, so that a hop beyond
 it fails the build's own checks again. Release 1.0's clock trunk script is
 left as it is, so that release 1.0 still rebuilds byte for byte.
+
+Release 1.4: DISCARDS stops at 15
+---------------------------------
+
+Release 1.4 is the first metal-only fix of the block, made on the spares of
+the routed release 1.3 database, whose base layers it keeps. DISCARDS (ring
+bits [15:12]) counted malformed bursts modulo 16, so sixteen malformed bursts
+read back as 0, the same as a clean link. From release 1.4 the count stops
+at 15, which then means fifteen or more malformed bursts since rst_n. rst_n
+still clears it, and nothing else changes: the Gray-coded crossing, the
+update's capture and its bound of four ring_clk periods, ring_rst_n, the
+saturation flag and every other field (doc/interface.rst, Register ring).
+Releases 1.0 to 1.3 stay as they are. Release 1.4's RTL, model and bench are
+release 1.1's with the patches in fix/, which ``make fix-src`` applies to a
+copy of release 1.1's sources.
+
+The RTL change. The count's register takes its increment only while it is
+below 15, which is Gray 1000:
+
+.. code-block:: systemverilog
+
+   assign discards_full = discards_gray == 4'b1000;
+   ...
+   end else if (discard && !discards_full) begin
+       discards_gray <= discards_next;
+   end
+
+Stopping at 1000 keeps the Gray property that the crossing relies on: the
+last step (14 to 15, 1001 to 1000) changes one bit, and from there the
+register does not change until rst_n clears it, which again changes one bit
+(1000 to 0000).
+
+The resynthesized logic. Synthesis of release 1.4's RTL with the frozen
+settings gives 35,755 cells, 32,423 without buffers and ties (release 1.1:
+35,755 and 32,313). Between the count's Gray register (u_ring.discards_gray,
+four flip-flops) and its increment it gives 19 cells, where release 1.1's
+synthesis gives 15: three sg13g2_a21oi_1, two sg13g2_a22oi_1, one
+sg13g2_nand3_1, four sg13g2_nand2_1, two sg13g2_nor2_1, two
+sg13g2_o21ai_1, one sg13g2_xnor2_1 and four inverters, with the enable
+folded into every bit's next-state function. Three of these kinds (a22oi,
+nand3 and the size-1 inverter) are not among the spares, and the routed
+block's own cone (14 cells from release 1.0's synthesis and two repair
+inverters) still computes the increment. The fix therefore keeps the routed
+cone and adds only the new term: in the routed block the cone takes the discard
+pulse inverted, on net ``_29612_`` (the output of ``_60250_``, an
+sg13g2_inv_2 driven by u_loader.discard), at six pins, and nothing else
+reads that net. Release 1.4 drives those six pins with
+
+   hold = full ? 1 : ``_29612_`` = not discard, or the count at 15
+
+so the cone holds the count when it is full exactly as it holds it when no
+discard comes. The equivalence proof of the routed netlist against release
+1.4's RTL, and the sign-off's comparison with the resynthesized netlist,
+judge the result register by register.
+
+Mapping. The new term is four gates, each mapped onto a spare of its own
+kind in cluster c08, and fix/mapping.tsv lists every pin that moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - spare
+     - inputs (each leaves its tie net)
+     - output net
+   * - low_clear = not (g1 or g0)
+     - spare_c08_nor0 (sg13g2_nor2_1)
+     - A: u_ring.discards_gray[1], B: u_ring.discards_gray[0], both from
+       spare_c08_hi0
+     - fix_discards_low_clear
+   * - high_n = not (low_clear and g3)
+     - spare_c08_nand0 (sg13g2_nand2_1)
+     - A: fix_discards_low_clear, B: u_ring.discards_gray[3], both from
+       spare_c08_hi0
+     - fix_discards_high_n
+   * - full = not (high_n or g2)
+     - spare_c08_nor1 (sg13g2_nor2_1)
+     - A: fix_discards_high_n, B: u_ring.discards_gray[2], both from
+       spare_c08_hi0
+     - fix_discards_full
+   * - hold = full ? 1 : not discard
+     - spare_c08_mux0 (sg13g2_mux2_1)
+     - S: fix_discards_full, A0: ``_29612_``, both from spare_c08_hi2; A1
+       stays on spare_c08_hi2 as the constant 1
+     - fix_discards_hold
+
+The six pins of the cone that read ``_29612_`` move to fix_discards_hold:
+``_61697_`` B1, ``_61698_`` A, ``_61704_`` B2 and ``_61706_`` C, and the
+inputs of the two repair inverters ``rebuffer3972`` and ``rebuffer11164``,
+which give the cone the pulse's true polarity. ``_29612_`` then drives only
+the mux's A0. The tie net spare_c08_hi0 keeps two loads (spare_c08_nand1)
+and spare_c08_hi2 five, so no tie cell is left without a load, and every
+unused spare of c08 stays tied as before.
+
+Why c08. The count's four flip-flops stand at x = 611 to 649 um, y = 193
+to 212 um, the six cone pins at x = 638 to 667 um, y = 204 to 212 um, and
+``_60250_`` at x = 806 um, y = 469 um. Two clusters lie within reach. c08's
+logic spares stand in one row at y = 234.36 um, x = 533 to 592 um: nor0 and
+nand0 are 55 to 92 um from the flip-flops, nor1 108 to 143 um, and the mux
+111 to 143 um from the cone pins. c04 (x = 688 to 712 um, y = 147 to
+163 um) is 93 to 155 um from the flip-flops, and its mux 85 to 117 um from
+the cone pins and 60 um nearer ``_60250_``. Counting the wire that each
+choice adds, from the count's outputs to the gates, between the gates, from
+the mux to the cone, and the change in ``_29612_`` (which now ends at the mux
+instead of the cone, about 490 um from its driver for c08 against about
+425 um before), c08 adds about 620 um and c04 about 680 um. c08 is taken:
+it is the nearest cluster to the flip-flops, it holds the whole term, and it
+adds the least wire. No spare flip-flop is needed: the fix adds no state, so
+no clock leaf, reset, scan enable or chain link changes, and the scan
+chains and their description stay as in release 1.3. Capture does change
+for the count (a pattern that loads 1000 with a discard now captures 1000),
+so any scan pattern set for the block is generated from the release 1.4
+netlist.
+
+Goals, set before the first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - reason
+   * - cells added, removed, moved, resized
+     - 0
+     - base layers frozen
+   * - spares used
+     - 4, in c08 (2 nor2, 1 nand2, 1 mux2)
+     - the mapping above; the spare report counts them and checks every
+       mapped pin
+   * - nets touched
+     - 11
+     - 4 new nets, the four count bits, ``_29612_`` and the two tie nets;
+       the stage prints the count
+   * - nets rerouted
+     - about 20, 60 at most
+     - the 11 touched and the neighbours that the router moves in c08's
+       row and around the cone
+   * - setup, slow corner aged
+     - +0.582 ns of release 1.3 kept (0.5815 ns or more)
+     - the path from u_loader.discard through ``_60250_`` to the count has
+       several ns of margin in release 1.3, and the term adds four gates and
+       about 600 um of wire to it; the stage reports the worst setup and
+       hold paths through the new nets
+   * - hold, fast corner
+     - +0.059 ns of release 1.3 kept (0.0585 ns or more)
+     - as setup
+   * - IR drop
+     - within 0.425%
+     - four more switching gates
+   * - layers changed
+     - Metal1 to Metal5 and Via1 to Via4 at most
+     - see below
+
+Timing repair. No cell can be added, so repair can only use spare buffers
+or inverter pairs, written into the mapping table as more rows. It is made
+only if the stage, on the routed result extracted as release 1.3 was,
+measures the block's worst setup or hold slack more than 0.7 ps below
+release 1.3's. Release 1.3 quotes +0.5822 and +0.0592 ns, so a smaller loss
+still rounds to its figures, and a margin that no loss calls for is never
+repaired. The stage does not repair by itself: it stops, and the table is
+changed. The same rule holds for every later stage on a routed block.
+
+Layers. The new wires may use Metal1 (pin access only) to Metal5 and Via1
+to Via4. The power grid's straps on Metal5 and TopMetal1 and their vias,
+and every base layer (active, poly, contacts and the wells), stay as in
+release 1.3. The sign-off's frozen check judges the base layers, and a
+layer-by-layer comparison of the two GDS files gives the masks that the fix
+costs.
+
+The stage (``make fix-layout``, tools/fix_layout.tcl) runs on the routed
+release 1.3 database: it holds every cell and fill cell where it is, moves
+the pins as fix/mapping.tsv says (a pin found on another net than the
+table's first one stops it), routes the touched nets incrementally with the
+settings of flow/eco_route.tcl, extracts the whole block again, stops if a
+margin was lost beyond the 0.7 ps above, checks that no cell was added,
+moved, changed or removed, and writes the database, DEF, GDS and netlist.
