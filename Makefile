@@ -36,26 +36,28 @@ route: flow-route
 # Write the final DEF and the merged GDS into build/colobus_spg
 gds layout: flow-layout
 
-# Build release 1.0 from RTL and releases 1.1, 1.2 and 1.3 from the routed databases before them,
-# then run the project's own checks on the four layouts and the whole sign-off of each. Every step
-# runs to the end, the own checks that failed are listed last, and any failure fails the target.
+# Build release 1.0 from RTL and releases 1.1 to 1.4 from the routed databases before them, then
+# run the project's own checks on the five layouts and the whole sign-off of each. Every step runs
+# to the end, the own checks that failed are listed last, and any failure fails the target.
 OWN_FAILED ?= build/own_failed.txt
 
-signoff: flow-layout eco-layout spare-layout trunk-layout
+signoff: flow-layout eco-layout spare-layout trunk-layout fix-layout
 	@mkdir -p $(dir $(OWN_FAILED)) && rm -f $(OWN_FAILED) && touch $(OWN_FAILED); \
 	status=0; \
 	$(MAKE) --no-print-directory own-routed || status=1; \
 	$(MAKE) --no-print-directory eco-own-routed || status=1; \
 	$(MAKE) --no-print-directory spare-own-routed || status=1; \
 	$(MAKE) --no-print-directory trunk-own-routed || status=1; \
+	$(MAKE) --no-print-directory fix-own-routed || status=1; \
 	signoff run signoff/colobus_spg.toml -j $(FLOW_THREADS) || status=1; \
 	signoff run signoff/colobus_spg_sat.toml -j $(FLOW_THREADS) || status=1; \
 	signoff run $(SPARE_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
 	signoff run $(TRUNK_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
+	signoff run $(FIX_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
 	if [ -s $(OWN_FAILED) ]; then \
 	    echo "signoff: own checks that failed:"; sed 's/^/    /' $(OWN_FAILED); \
 	else \
-	    echo "signoff: every own check passed on the four layouts"; \
+	    echo "signoff: every own check passed on the five layouts"; \
 	fi; \
 	exit $$status
 
@@ -210,13 +212,15 @@ view-check-selftest:
 include eco/eco.mk
 include spare/spare.mk
 include trunk/trunk.mk
+include fix/fix.mk
 
-# Draw the routed release 1.3 layout with its spare clusters and clock trunks
+# Draw the routed release 1.4 layout with its spare clusters, the ones that the fix uses, and the
+# clock trunks
 picture: doc/layout.png
 
-doc/layout.png: $(TRUNK_OUT)/final.def scripts/layout_picture.py
-	klayout -zz -rd def_file=$(TRUNK_OUT)/final.def -rd lefs="$(SYNTH_LEFS)" -rd png=$@ -rd image_width=560 \
-	    -r scripts/layout_picture.py
+doc/layout.png: $(FIX_OUT)/final.def $(FIX_MAPPING) scripts/layout_picture.py
+	klayout -zz -rd def_file=$(FIX_OUT)/final.def -rd lefs="$(SYNTH_LEFS)" -rd mapping=$(FIX_MAPPING) -rd png=$@ \
+	    -rd image_width=560 -r scripts/layout_picture.py
 
 # CI checks
 include tools/checks.mk
@@ -253,5 +257,10 @@ signoff-function-spare: eco-src
 signoff-function-trunk: eco-src
 	signoff run $(TRUNK_SIGNOFF) --only lock,design -j 6 --out build/signoff/function_trunk
 
+# Sign off lock and design of release 1.4 on its patched sources
+.PHONY: signoff-function-discards
+signoff-function-discards: fix-src
+	signoff run $(FIX_SIGNOFF) --only lock,design -j 6 --out build/signoff/function_discards
+
 # Run every CI check
-ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare signoff-function-trunk eco-activity-check activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early
+ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare signoff-function-trunk fix-model-check signoff-function-discards eco-activity-check activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early

@@ -8,6 +8,7 @@ import pya
 TILE_UM = 15.0
 TRUNK_WIDTH_UM = 12.0
 SPARE_MARK_UM = 26.0
+USED_MARK_UM = 46.0
 UNITS = [
     ("lane array", r"u_lane_array\.", 0x4f81bd),
     ("transform", r"u_transform\.", 0xf79646),
@@ -72,6 +73,25 @@ clusters = [(sum(x for x, y in points) / len(points), sum(y for x, y in points) 
             for points in spare_cells.values()]
 print(f"layout_picture: {len(clusters)} spare clusters", flush=True)
 
+# Find the spares that a fix uses, if a mapping table is given
+used_cells = defaultdict(list)
+if globals().get("mapping"):
+    centres = {name: (x + sizes[master][0] / 2, y + sizes[master][1] / 2)
+               for name, master, x, y, orient in cells if name.startswith("spare_")}
+    with open(mapping) as table:
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if line.startswith("#") or not fields[0].startswith("spare_"):
+                continue
+            if fields[0] not in centres:
+                raise SystemExit(f"layout_picture: FAIL, the mapping names {fields[0]}, which the layout lacks")
+            used_cells[re.match(r"spare_(c\d+)_", fields[0]).group(1)].append(centres[fields[0]])
+    if not used_cells:
+        raise SystemExit(f"layout_picture: FAIL, no spare in {mapping}")
+used = [(sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+        for points in used_cells.values()]
+print(f"layout_picture: {len(used)} clusters with used spares", flush=True)
+
 # Colour each tile by the unit that owns most of its registers
 registers = defaultdict(Counter)
 occupied = set()
@@ -126,6 +146,11 @@ for x1, y1, x2, y2 in trunks:
     half = TRUNK_WIDTH_UM / 2
     top.shapes(trunk_layer).insert(pya.DBox(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
 
+used_layer = layout.layer(6, 0)
+for x, y in used:
+    half = USED_MARK_UM / 2
+    top.shapes(used_layer).insert(pya.DBox(x - half, y - half, x + half, y + half))
+
 spare_layer = layout.layer(5, 0)
 for x, y in clusters:
     half = SPARE_MARK_UM / 2
@@ -158,6 +183,7 @@ for layer_index, (_, _, colour) in zip(unit_layers, UNITS):
     add_layer(layer_index, colour, colour)
 add_layer(macro_layer, 0x595959, 0x262626, 2)
 add_layer(trunk_layer, 0x000000, 0x000000, 1)
+add_layer(used_layer, 0xe0007a, 0x000000, 1)
 add_layer(spare_layer, 0xffd700, 0x000000, 1)
 view.max_hier()
 view.zoom_box(pya.DBox(die[0] - 5, die[1] - 5, die[2] + 5, die[3] + 5))

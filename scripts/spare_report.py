@@ -166,6 +166,26 @@ def cell_box(layout, macros, name):
     return x, y, x + width, y + height
 
 
+def read_mapping(path):
+    if not Path(path).is_file():
+        raise Unreadable(f"no mapping at {path}")
+    rows = []
+    faults = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or any(not field or re.search(r"\s", field) for field in fields) or "-" in fields[:2]:
+            faults.append(f"mapping line {number} cannot be read: '{line}'")
+        elif fields[2] == fields[3]:
+            faults.append(f"mapping line {number} moves {fields[0]} {fields[1]} from {fields[2]} onto itself")
+        else:
+            rows.append((number, *fields))
+    if not rows and not faults:
+        raise Unreadable(f"no pin move in {path}")
+    return rows, faults
+
+
 def simple_table(rows):
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
@@ -182,6 +202,7 @@ def main():
     parser.add_argument("--table", help="reStructuredText table for the hand-off notes")
     parser.add_argument("--clusters", help="csv of the clusters for the hand-off")
     parser.add_argument("--moved", help="tab-separated list of base cells that a later release moves on purpose")
+    parser.add_argument("--mapping", help="tab-separated pin moves of a metal-only fix on the spares")
     args = parser.parse_args()
     started = time.time()
     failures = []
@@ -235,6 +256,9 @@ def main():
 
     def outputs(master):
         return [pin for pin, way in macros[master]["pins"].items() if way == "OUTPUT"]
+
+    def kind_of(name):
+        return re.sub(r"\d+$", "", name.rsplit("_", 1)[1])
 
     # Expect each cluster's cells from the mix
     short = {"low": "lo", "high": "hi"}
@@ -334,6 +358,67 @@ def main():
         common = ", ".join(f"{count} {master}" for master, count in Counter(added).most_common(4))
         say(f"{len(added)} cells other than spares and fill are new against the base ({common})")
 
+    # Sort the mapped pins into used spares and base cells
+    mapped = {}
+    used = []
+    if args.mapping:
+        say(f"spares used by {args.mapping}")
+        rows, faults = read_mapping(args.mapping)
+        for number, name, pin, before, after in rows:
+            if name not in components:
+                faults.append(f"mapping line {number} names {name}, which is not in {args.def_path}")
+                continue
+            master = components[name][0]
+            if name.startswith(prefix) and name not in spare_set:
+                faults.append(f"mapping line {number} names {name}, which is not a spare of the plan's mix")
+            elif pin not in macros[master]["pins"]:
+                faults.append(f"mapping line {number} names the pin {pin}, which {name} ({master}) lacks")
+            elif (name, pin) in mapped:
+                faults.append(f"mapping line {number} moves {name} {pin} again, after line {mapped[name, pin][0]}")
+            else:
+                mapped[name, pin] = (number, before, after)
+                if name not in spare_set:
+                    continue
+                if name not in used:
+                    used.append(name)
+
+                # Hold the table to the spare as the plan left it, an output open and an input tied
+                polarity = tie_of_kind[kind_of(name)]
+                tie_net = rf"{re.escape(cluster_of[name])}_{short[polarity]}\d+"
+                if direction(master, pin) == "OUTPUT" and before != "-":
+                    faults.append(f"mapping line {number} has the output {name} {pin} on {before} before, "
+                                  f"where the plan leaves it open")
+                elif direction(master, pin) == "INPUT" and not re.fullmatch(tie_net, before):
+                    faults.append(f"mapping line {number} has {name} {pin} on {before} before, not on a "
+                                  f"tie-{polarity} net of {cluster_of[name]}")
+        fail_list(faults, "mapping faults")
+    used_set = set(used)
+    remaining = [name for name in spares if name not in used_set]
+
+    # Show the used spares by cluster and kind
+    if args.mapping:
+        kinds_used = [entry["kind"] for entry in plan["mix"] if any(kind_of(name) == entry["kind"] for name in used)]
+        print()
+        print(f"{'cluster':<12}" + "".join(f" {kind:>5}" for kind in kinds_used) + f" {'used':>5} {'left':>5}")
+        for cluster in sorted({cluster_of[name] for name in used}) + ["all"]:
+            chosen = [name for name in used if cluster in ("all", cluster_of[name])]
+            left = sum(1 for name in remaining if cluster in ("all", cluster_of[name]))
+            counts = Counter(kind_of(name) for name in chosen)
+            print(f"{cluster:<12}" + "".join(f" {counts[kind]:>5}" for kind in kinds_used) +
+                  f" {len(chosen):>5} {left:>5}")
+        print()
+        print(f"{'spare':<20} {'master':<18} drives")
+        for name in used:
+            master = components[name][0]
+            driven = [net for pin in outputs(master) for net in pin_nets.get((name, pin), [])]
+            print(f"{name:<20} {master:<18} {', '.join(driven) or 'nothing'}")
+        print()
+        base_cells = {name for name, pin in mapped if name not in spare_set}
+        used_clusters = len({cluster_of[name] for name in used})
+        say(f"{len(used)} spares used in {used_clusters} cluster{'' if used_clusters == 1 else 's'}, "
+            f"{len(remaining)} left; {len(mapped)} pins mapped, {sum(name in base_cells for name, pin in mapped)} "
+            f"of them on {len(base_cells)} base cells")
+
     # Measure the reach from every site of every row
     say("check 2, reach from every site of every row, measured at the site centres")
     site_x = []
@@ -383,33 +468,49 @@ def main():
         in_zone |= (site_x >= low[0]) & (site_x <= high[0]) & (site_y >= low[1]) & (site_y <= high[1])
         say(f"dense zone {unit}: x {low[0]:.2f} to {high[0]:.2f}, y {low[1]:.2f} to {high[1]:.2f} um "
             f"({len(origins)} cells)")
-    distance = nearest(spares)
+    distance = nearest(remaining)
     worst = int(np.argmax(distance))
+    which_spare = "an unused spare" if args.mapping else "a spare"
     say(f"{len(site_x)} sites in {len(layout['rows'])} rows, {np.count_nonzero(in_zone)} in dense zones")
-    say(f"largest distance to a spare {distance[worst]:.2f} um (limit {plan['reach_um']}), {where(worst, spares)}")
+    say(f"largest distance to {which_spare} {distance[worst]:.2f} um (limit {plan['reach_um']}), "
+        f"{where(worst, remaining)}")
     if distance[worst] > plan["reach_um"]:
         count = np.count_nonzero(distance > plan["reach_um"])
-        fail(f"reach {distance[worst]:.2f} um over {plan['reach_um']} at {where(worst, spares)}, {count} sites over")
+        fail(f"reach {distance[worst]:.2f} um over {plan['reach_um']} at {where(worst, remaining)}, "
+             f"{count} sites over")
     if in_zone.any():
         zone_worst = int(np.flatnonzero(in_zone)[np.argmax(distance[in_zone])])
         say(f"largest distance in the dense zones {distance[zone_worst]:.2f} um (limit {plan['dense_reach_um']}), "
-            f"{where(zone_worst, spares)}")
+            f"{where(zone_worst, remaining)}")
         if distance[zone_worst] > plan["dense_reach_um"]:
             count = np.count_nonzero(in_zone & (distance > plan["dense_reach_um"]))
             fail(f"dense reach {distance[zone_worst]:.2f} um over {plan['dense_reach_um']} at "
-                 f"{where(zone_worst, spares)}, {count} sites over")
+                 f"{where(zone_worst, remaining)}, {count} sites over")
     else:
         fail("no site lies in a dense zone")
-    if flops:
-        flop_distance = nearest(flops)
+    flops_left = [name for name in flops if name not in used_set]
+    if flops_left:
+        flop_distance = nearest(flops_left)
         flop_worst = int(np.argmax(flop_distance))
         limit = plan.get("flop_reach_um")
-        say(f"largest distance to a spare flip-flop {flop_distance[flop_worst]:.2f} um "
-            f"({'limit ' + str(limit) if limit is not None else 'no limit in the plan'}), {where(flop_worst, flops)}")
+        say(f"largest distance to {which_spare} flip-flop {flop_distance[flop_worst]:.2f} um "
+            f"({'limit ' + str(limit) if limit is not None else 'no limit in the plan'}), "
+            f"{where(flop_worst, flops_left)}")
         if limit is not None and flop_distance[flop_worst] > limit:
-            fail(f"flip-flop reach {flop_distance[flop_worst]:.2f} um over {limit} at {where(flop_worst, flops)}")
+            fail(f"flip-flop reach {flop_distance[flop_worst]:.2f} um over {limit} at "
+                 f"{where(flop_worst, flops_left)}")
     else:
         fail("no spare flip-flop")
+
+    # Compare with the reach of all spares, before the fix used any
+    if used and in_zone.any():
+        before = nearest(spares)
+        say(f"the {len(used)} used spares take the largest distance from {before.max():.2f} to "
+            f"{distance[worst]:.2f} um, in the dense zones from {before[in_zone].max():.2f} to "
+            f"{distance[zone_worst]:.2f} um")
+        if flops_left and used_set & set(flops):
+            say(f"and the largest distance to a spare flip-flop from {nearest(flops).max():.2f} to "
+                f"{flop_distance[flop_worst]:.2f} um")
 
     # Follow every spare input to its tie cell
     say("check 3, tie nets")
@@ -437,8 +538,10 @@ def main():
     floating = []
     for name in spares:
         master = components[name][0]
-        kind = re.sub(r"\d+$", "", name.rsplit("_", 1)[1])
+        kind = kind_of(name)
         for pin in inputs(master):
+            if (name, pin) in mapped:
+                continue
             on = pin_nets.get((name, pin), [])
             if not on:
                 floating.append(f"floating input {name} {pin}")
@@ -450,21 +553,28 @@ def main():
                 wrong.append(f"input {name} {pin} is tied {tie_nets[on[0]][1]}, the mix ties it {tie_of_kind[kind]}")
     fail_list(floating, "floating inputs")
     fail_list(wrong, "tie faults")
-    say(f"{sum(len(inputs(components[name][0])) for name in spares)} spare inputs, {len(tie_nets)} tie nets, "
-        f"{len(floating)} floating, {len(wrong)} tie faults")
+    mapped_inputs = sum(pin in inputs(components[name][0]) for name, pin in mapped if name in used_set)
+    aside = f" ({mapped_inputs} mapped, see check 8)" if args.mapping else ""
+    say(f"{sum(len(inputs(components[name][0])) for name in spares)} spare inputs{aside}, "
+        f"{len(tie_nets)} tie nets, {len(floating)} floating, {len(wrong)} tie faults")
 
     # Keep the spare outputs open
     say("check 4, spare outputs")
     driving = [f"output {name} {pin} is on net {net}" for name in spares
-               for pin in outputs(components[name][0]) for net in pin_nets.get((name, pin), [])]
+               for pin in outputs(components[name][0]) if (name, pin) not in mapped
+               for net in pin_nets.get((name, pin), [])]
     fail_list(driving, "connected outputs")
-    say(f"{len(driving)} spare outputs on nets")
+    mapped_outputs = sum(pin in outputs(components[name][0]) for name, pin in mapped if name in used_set)
+    aside = f" besides the {mapped_outputs} mapped ones (see check 8)" if args.mapping else ""
+    say(f"{len(driving)} spare outputs on nets{aside}")
 
     # Compare the scan description with the base layout
     say("check 5, scan chains")
     scan_faults = []
     for name in flops:
         for pin in ("SCD", "SCE"):
+            if (name, pin) in mapped:
+                continue
             on = pin_nets.get((name, pin), [])
             if not on or on[0] not in tie_nets:
                 scan_faults.append(f"spare flip-flop {name} {pin} is not tied")
@@ -494,10 +604,14 @@ def main():
     new_buffers = {name for name, (master, x, y, orient) in components.items()
                    if name not in base["components"] and re.match(r"^sg13g2_(buf_\d+|dlygate\w+|inv_\d+)$", master)}
     buffered = 0
+
+    # Leave the mapped pins out of the comparison, since a fix may hang a spare on a net that a chain shares
+    mapped_pins = frozenset(mapped)
+    shared = 0
     for name in base_flops:
         if name not in components:
             scan_faults.append(f"scan flip-flop {name} of the base is gone")
-        elif members(base, (name, "SCD")) != members(layout, (name, "SCD")):
+        elif members(base, (name, "SCD")) - mapped_pins != members(layout, (name, "SCD")) - mapped_pins:
             sources, passed = driver(layout, (name, "SCD"), new_buffers)
             inverters = sum(1 for cell in passed if components[cell][0].startswith("sg13g2_inv_"))
             if passed and inverters % 2 == 0 and sources == driver(base, (name, "SCD"), set())[0]:
@@ -506,12 +620,18 @@ def main():
                     f"the base, so the chain order is unchanged")
             else:
                 scan_faults.append(f"scan net on {name} SCD differs from the base")
+        elif members(base, (name, "SCD")) != members(layout, (name, "SCD")):
+            shared += 1
+            change = members(base, (name, "SCD")) ^ members(layout, (name, "SCD"))
+            say(f"scan link to {name} SCD differs from the base only in the mapped "
+                f"{' and '.join(f'{inst} {pin}' for inst, pin in sorted(change))}, so the chain order is unchanged")
     for port in ports:
-        if members(base, ("PIN", port)) != members(layout, ("PIN", port)):
+        if members(base, ("PIN", port)) - mapped_pins != members(layout, ("PIN", port)) - mapped_pins:
             scan_faults.append(f"scan port {port} connects other pins than in the base")
     fail_list(scan_faults, "scan differences")
+    aside = f", {shared} links on nets that mapped pins join or leave" if args.mapping else ""
     say(f"{len(base_flops)} base flip-flops and {len(ports)} scan ports compared, {len(scan_faults)} differences, "
-        f"{buffered} links buffered in a chain of unchanged order")
+        f"{buffered} links buffered in a chain of unchanged order{aside}")
 
     # Keep the spares off the clock tree
     say("check 6, clock nets")
@@ -539,16 +659,17 @@ def main():
                     queue += pin_nets.get((inst, out), [])
     clock_nets |= traced
     clocked = [f"{inst} {pin} is on clock net {net}" for net in sorted(clock_nets)
-               for inst, pin in nets[net]["pins"] if inst in cluster_of]
+               for inst, pin in nets[net]["pins"] if inst in cluster_of and (inst, pin) not in mapped]
     held = 0
-    for name in flops:
+    clock_free = [name for name in flops if (name, "CLK") not in mapped]
+    for name in clock_free:
         on = pin_nets.get((name, "CLK"), [])
         if len(on) == 1 and on[0] in tie_nets and tie_nets[on[0]][1] == "low" and on[0] not in clock_nets:
             held += 1
         else:
             clocked.append(f"spare flip-flop {name} CLK is not on a tie-low net")
     fail_list(clocked, "spare pins on clocks")
-    say(f"{len(clock_nets)} clock nets ({marked} marked USE CLOCK), {held} of {len(flops)} spare flip-flop "
+    say(f"{len(clock_nets)} clock nets ({marked} marked USE CLOCK), {held} of {len(clock_free)} spare flip-flop "
         f"clocks on tie-low nets")
 
     # Place the spares on free sites only
@@ -598,6 +719,22 @@ def main():
     say(f"{len(names)} spare and tie cells against {len(plan['keep_out_um'])} keep-out boxes and "
         f"{len(fixed)} base cells, {len(placed)} faults, {len(moved)} base cells moved or changed")
 
+    # Find every mapped pin on its new net
+    if args.mapping:
+        say("check 8, mapped pins")
+        astray = []
+        for (name, pin), (number, before, after) in mapped.items():
+            on = pin_nets.get((name, pin), [])
+            role = "used spare" if name in used_set else "base cell"
+            if on != ([] if after == "-" else [after]):
+                astray.append(f"{role} {name} {pin} is on {' and '.join(on) or 'no net'}, "
+                              f"the mapping gives {after if after != '-' else 'no net'}")
+            if role == "base cell" and before in on:
+                astray.append(f"base cell {name} {pin} is still on {before}, which the mapping takes it off")
+        fail_list(astray, "mapped pins astray")
+        say(f"{len(mapped)} mapped pins, {sum(name in used_set for name, pin in mapped)} of them on used spares, "
+            f"{len(astray)} astray")
+
     # Write the table for the hand-off notes
     if args.table:
         table = Path(args.table)
@@ -605,21 +742,35 @@ def main():
             say(f"no table written to {table}, the report fails")
         else:
             table.parent.mkdir(parents=True, exist_ok=True)
-            kinds = [("Kind", "Master", "Per cluster", "Count")]
-            kinds += [(kind, f"``{master}``", str(per), str(count)) for kind, master, per, count in by_kind]
+            kinds = [("Kind", "Master", "Per cluster", "Count") + (("Used",) if args.mapping else ())]
+            for kind, master, per, count in by_kind:
+                used_count = (str(sum(kind_of(name) == kind for name in used)),) if args.mapping else ()
+                kinds.append((kind, f"``{master}``", str(per), str(count)) + used_count)
             figures = [("Figure", "Measured", "Limit"),
                        ("Clusters", f"{len(found)}", f"{plan['clusters']} planned"),
-                       ("Largest distance to a spare", f"{distance[worst]:.1f} um", f"{plan['reach_um']:g} um"),
+                       (f"Largest distance to {which_spare}", f"{distance[worst]:.1f} um", f"{plan['reach_um']:g} um"),
                        ("Same in the dense zones", f"{distance[zone_worst]:.1f} um",
                         f"{plan['dense_reach_um']:g} um"),
-                       ("Largest distance to a spare flip-flop", f"{flop_distance[flop_worst]:.1f} um",
+                       (f"Largest distance to {which_spare} flip-flop", f"{flop_distance[flop_worst]:.1f} um",
                         f"{plan['flop_reach_um']:g} um" if "flop_reach_um" in plan else "not limited")]
             lines = simple_table(kinds) + [""] + simple_table(figures)
+
+            # List the used spares and the nets they now drive
+            if used:
+                rows = [("Cluster", "Spare", "Master", "Drives")]
+                for name in sorted(used, key=lambda name: (cluster_of[name], used.index(name))):
+                    master = components[name][0]
+                    driven = [net for pin in outputs(master) for net in pin_nets.get((name, pin), [])]
+                    rows.append((cluster_of[name], f"``{name}``", f"``{master}``",
+                                 ", ".join(f"``{net}``" for net in driven) or "nothing"))
+                lines += [""] + simple_table(rows)
             table.write_text("\n".join(lines) + "\n")
             say(f"wrote {table}")
     if args.clusters and not failures:
-        rows = ["cluster,spares,ties,x_um,y_um"]
-        rows += [f"{cluster},{logic},{tie_count},{x:.2f},{y:.2f}" for cluster, logic, tie_count, x, y in cluster_rows]
+        rows = ["cluster,spares,ties,x_um,y_um" + (",used" if args.mapping else "")]
+        for cluster, logic, tie_count, x, y in cluster_rows:
+            used_count = f",{sum(cluster_of[name] == cluster for name in used)}" if args.mapping else ""
+            rows.append(f"{cluster},{logic},{tie_count},{x:.2f},{y:.2f}{used_count}")
         Path(args.clusters).write_text("\n".join(rows) + "\n")
         say(f"wrote {args.clusters}")
 
