@@ -263,4 +263,4 @@ signoff-function-discards: fix-src
 	signoff run $(FIX_SIGNOFF) --only lock,design -j 6 --out build/signoff/function_discards
 
 # Run every CI check
-ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare signoff-function-trunk fix-model-check signoff-function-discards eco-activity-check activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early
+ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare signoff-function-trunk fix-model-check signoff-function-discards eco-activity-check fix-activity-check activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early

@@ -139,6 +139,13 @@ flag reads 0 after rst_n until a burst completes, and the discard count and
 the flag clear together. Release 1.0 blocks keep bit 7 as a plain stored
 bit, so software that serves both releases must not rely on it there.
 
+From release 1.4 the discard count (bits [15:12]) stops at 15, which then
+means fifteen or more malformed bursts since rst_n; in releases 1.0 to 1.3
+it wraps at 16, so sixteen malformed bursts read 0 there. Software that
+polls the field and serves several releases can tell them apart only by
+the release it was built for. Read the count at least four ring_clk periods
+after rst_n: an update closer to rst_n's assertion may read any value.
+
 Scan and test
 -------------
 
@@ -192,7 +199,11 @@ The hand-off gives the order of the flip-flops along each chain, from
 scan_in to scan_out, with their instance names in the routed netlist
 (4,640 flip-flops in release 1.0, run r10, and 4,654 in release 1.1, run
 r16). Release 1.1 stitches its 14 new flip-flops into the nearest chain of
-their clock, so chain 3 is the longest and sets the shift length.
+their clock, so chain 3 is the longest and sets the shift length. Releases
+1.2 to 1.4 keep release 1.1's chains. Release 1.4 changes what the discard
+count captures (a pattern that loads 15 with a discard keeps 15 where
+release 1.3 captures 0), so generate any pattern set for the block from the
+release 1.4 netlist.
 
 The SRAMs are not on the scan chains, and their BIST pins are tied off
 inside the block. Memory test is therefore not reachable through this block,
@@ -206,13 +217,24 @@ Hand-off views
 build/colobus_spg/handoff, with a SHA256SUMS file. The release views
 (run r14, release 1.0, commit fa24c3a) were built from the routed database
 that the release sign-off judged, on a clean checkout. ``make eco-handoff``,
-``make spare-handoff`` and ``make trunk-handoff`` write those of releases
-1.1, 1.2 and 1.3 into build/colobus_spg_sat/handoff,
-build/colobus_spg_spare/handoff and build/colobus_spg_trunk/handoff, and
-the views of releases 1.2 and 1.3 add the spare files (see Spare cells and
-metal-only fixes).
+``make spare-handoff``, ``make trunk-handoff`` and ``make fix-handoff`` write
+those of releases 1.1, 1.2, 1.3 and 1.4 into build/colobus_spg_sat/handoff,
+build/colobus_spg_spare/handoff, build/colobus_spg_trunk/handoff and
+build/colobus_spg_fix/handoff, and the views of releases 1.2 to 1.4 add the
+spare files (see Spare cells and metal-only fixes).
 
-Release 1.3 is the one to integrate. Its abstract, pins, pin order, scan
+Release 1.4 is the one to integrate. It has release 1.3's base layers:
+every cell and fill cell, the abstract, pins, pin order, scan chains and
+clock tree are release 1.3's, and the sign-off's frozen check holds them.
+Only the metal and via layers of the routing differ. A layer-by-layer
+comparison of the two GDS files (run r24) finds Metal2, Metal3, Metal4 and
+Metal5 and Via1, Via2, Via3 and Via4 changed, so the fix costs those eight
+masks; Metal1, TopVia1, TopMetal1 and every base layer are unchanged, and
+the power grid is release 1.3's. At the ring, DISCARDS stops at 15 (see
+Register ring); nothing else changes at the ports. A chip that holds release
+1.3's base layers takes release 1.4 with the eight new masks.
+
+Release 1.3 was the release to integrate before it. Its abstract, pins, pin order, scan
 chains and spares are those of release 1.2; only the seven strong drivers of
 the clock trunk are turned in place and the free branch's buffer moved
 2.88 um, inside the block. Each branch's clock insertion is 6 to 18 ps
@@ -421,14 +443,21 @@ The hand-off of release 1.2 adds two files:
    * - colobus_spg_spare_clusters.csv
      - each cluster's name, its spares and tie cells, and its centre
 
-To ask for a metal-only fix, send the change of function against release
-1.2 (the RTL change, or the behaviour at the ports and registers that must
-change) and the release whose base layers your masks hold. The fix is made
-on the routed release 1.2 database by the same kind of ECO as release 1.1:
-the new logic is mapped onto the spares nearest to where it is needed, a
-spare flip-flop is moved from its tie net to a clock leaf, the reset tree,
-the scan enable tree and a chain link, and only the touched nets are
-routed again. Its sign-off keeps the base layers frozen, so every cell and
+Release 1.4 is the first metal-only fix. It uses four spares of cluster
+c08, near the register ring (spare_c08_nor0, spare_c08_nand0, spare_c08_nor1
+and spare_c08_mux0), and no flip-flop, so its scan chains are release 1.3's.
+Its hand-off adds colobus_spg_spare_mapping.tsv, the table of every pin that
+the fix moved, and its spare files mark the used spares, count what remains
+by kind and give the reach of the unused spares (unchanged: 148.6 um, and
+97.4 um in the denser zones). A later fix starts from that table.
+
+To ask for a metal-only fix, send the change of function against the latest
+release (the RTL change, or the behaviour at the ports and registers that
+must change) and the release whose base layers your masks hold. The fix is
+made on that release's routed database: the new logic is mapped onto the
+unused spares nearest to where it is needed, a spare flip-flop is moved
+from its tie net to a clock leaf, the reset tree, the scan enable tree and a
+chain link, and only the touched nets are routed again. Its sign-off keeps the base layers frozen, so every cell and
 fill cell stays where it is, and you receive new views in which only the
 metal and via layers differ. The scan chains of such a release change by
 the flip-flops used, and its scan description says so.

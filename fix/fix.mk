@@ -152,3 +152,8 @@ fix-handoff: fix-layout
 	@cd $(FIX_OUT)/handoff && sha256sum colobus_spg* > SHA256SUMS && echo "fix-handoff: spare table and mapping added to the views"
 	@$(MAKE) --no-print-directory view-check DESIGN_OUT=$(FIX_OUT)
 	@$(MAKE) --no-print-directory view-check-selftest DESIGN_OUT=$(FIX_OUT)
+
+# Check the macro enables, clock-gate enables and pass lengths on the release 1.4 sources
+.PHONY: fix-activity-check
+fix-activity-check: fix-src
+	@cd $(FIX_SRC) && ACTIVITY_WORK=$(abspath $(FIX_BUILD))/activity ACTIVITY_THREADS=$(CHECKS_THREADS) tb/activity_check.sh

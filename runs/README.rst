@@ -237,3 +237,14 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (51.7%)
+   * - r24_discards_fix
+     - dd80c12
+     - release 1.4: DISCARDS stops at 15 as a metal-only fix on four spares
+       of cluster c08 of the routed release 1.3 database, base layers
+       frozen, eight metal and via masks changed
+     - +0.582
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.283 (51.7%)

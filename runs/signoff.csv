@@ -16,6 +16,23 @@ colobus_spg,setup_slack_ns,0.557305
 colobus_spg,synth_cells,35293
 colobus_spg,timed_endpoints,29209
 colobus_spg,wire_length_um,2.3418e+06
+colobus_spg_discards,bench_burst_cycles,77873
+colobus_spg_discards,bench_burst_end_ns,649821
+colobus_spg_discards,bench_burst_start_ns,913.464
+colobus_spg_discards,bench_idle_end_ns,684822
+colobus_spg_discards,cell_area_um2,667717
+colobus_spg_discards,core_area_um2,2.28319e+06
+colobus_spg_discards,die_area_um2,2.3875e+06
+colobus_spg_discards,excepted_endpoints,9396
+colobus_spg_discards,exceptions,13
+colobus_spg_discards,hold_slack_ns,0.059217
+colobus_spg_discards,max_delays_ns,8.333
+colobus_spg_discards,period_ns,8.333
+colobus_spg_discards,power_mw,78.5546
+colobus_spg_discards,setup_slack_ns,0.582192
+colobus_spg_discards,synth_cells,35745
+colobus_spg_discards,timed_endpoints,29293
+colobus_spg_discards,wire_length_um,2.3799e+06
 colobus_spg_sat,bench_burst_cycles,77873
 colobus_spg_sat,bench_burst_end_ns,649821
 colobus_spg_sat,bench_burst_start_ns,913.464
