@@ -10,15 +10,17 @@ at a 120 MHz main clock, closed to the long-life grade (aging derates,
 0.8 ns data and 0.4 ns clock transition limits, double-width clock trunks).
 The chip carries three copies, one per carrier.
 
-![routed release 1.3 layout: SRAM macros dark grey, lane array blue, transform orange, loader and raw store green, bin buffer purple, output stage cyan, control and ring red, clock trunks black, spare clusters yellow](doc/layout.png)
+![routed release 1.4 layout: SRAM macros dark grey, lane array blue, transform orange, loader and raw store green, bin buffer purple, output stage cyan, control and ring red, clock trunks black, spare clusters yellow, the cluster whose spares release 1.4 uses framed in magenta](doc/layout.png)
 
-The routed release 1.3 layout (run r22): SRAM macros in dark grey, and the
+The routed release 1.4 layout (run r24): SRAM macros in dark grey, and the
 standard-cell area coloured by the unit that owns most of the registers in
 each 15 um tile (lane array blue, transform orange, loader and raw store
 green, bin buffer purple, output stage cyan, control and ring red). The
 clock trunks, in black, run from the root at the south pins up the central
 channel to the root-level clock gates in the middle of the lane band and out
-to each unit. The yellow squares mark the 59 spare cell clusters.
+to each unit. The yellow squares mark the 59 spare cell clusters; the one
+framed in magenta, c08 near the register ring, holds the four spares that
+release 1.4 uses.
 
 ![gate cluster of releases 1.2 and 1.3: root-level gates green, strong drivers blue, hop and pin-access wires on Metal2 orange and Metal3 red, trunk wires on Metal4 black and Metal5 grey](doc/trunk_hops.png)
 
@@ -35,7 +37,9 @@ Release 1.2 keeps release 1.1's function and placement and adds clusters of
 spare cells, so that the next change of function costs metal masks only
 (see Release 1.2). Release 1.3 keeps release 1.2 and turns the seven strong
 drivers of the clock trunk so that every hop from a root-level gate meets
-the trunk rule (see Release 1.3). Release 1.3 is the one to integrate.
+the trunk rule (see Release 1.3). Release 1.4 stops the DISCARDS count at 15,
+as a metal-only fix on four spares of release 1.3, whose base layers it keeps
+(see Release 1.4). Release 1.4 is the one to integrate.
 
 **The design is not signed off.** The whole sign-off of each release ends
 SIGNOFF OPEN with one class open, mutants, which stays in signoff/pending as
@@ -43,8 +47,9 @@ a limit of the check. Every other check passes. Of the project's own checks,
 the trunk report fails on releases 1.0 to 1.2, on the seven short hops from
 the root-level clock gates to their strong buffers, which run on Metal3 (a
 listed miss in each of those releases' sections below), and passes on
-release 1.3, whose every own check passes (run r23, a clean `make
-signoff` of the four releases at commit 6e5415c). The figures below are those
+releases 1.3 and 1.4, whose every own check passes (run r25, a clean `make
+signoff` of the five releases at commit efb9592, whose last four sign-offs
+ran side by side; r23 for the four releases at 6e5415c). The figures below are those
 of release 1.0, from `make signoff` on a clean checkout of commit 9933f67
 (run r13), whose layout is that of r07 and r08 (commit 29adcc5), unless the
 row names another run. The release run r14 (commit fa24c3a) measured the
@@ -261,7 +266,7 @@ Open in release 1.2, with its best figure and cause:
 * As in release 1.1: no metal density or fill check at block level, SRAMs
   as black boxes in DRC and LVS, no glitch power, typical views not
   compared, and no chip-level run has read the views. No metal-only fix
-  has been made on the spares yet.
+  had been made on the spares (release 1.4 is the first).
 
 ## Release 1.3
 
@@ -330,7 +335,7 @@ Open in release 1.3, with its best figure and cause:
   "tool:").
 * As in release 1.2: no metal density or fill check at block level, SRAMs
   as black boxes in DRC and LVS, no glitch power, and no chip-level run has
-  read the views. No metal-only fix has been made on the spares yet.
+  read the views. No metal-only fix had been made on the spares (release 1.4 is the first).
 * The next full build from RTL is to place each driver against its gate with
   the procedures of flow/clock_pairs.tcl (doc/plan.rst, Release 1.3). The
   release 1.3 stage runs them on the routed database, but no build from RTL
@@ -342,6 +347,88 @@ Open in release 1.3, with its best figure and cause:
 * `signoff run --release` has not been run on releases 1.1 to 1.3; its bars
   would fail on mutants.
 
+## Release 1.4
+
+Release 1.4 is the first metal-only fix of the block. DISCARDS (ring bits
+[15:12]) stops at 15, which then means fifteen or more malformed bursts
+since rst_n, where releases 1.0 to 1.3 wrap at 16 and read sixteen
+malformed bursts as 0 (doc/interface.rst, Register ring; doc/plan.rst,
+Release 1.4: DISCARDS stops at 15). Nothing else changes at the ports. The
+RTL, model and bench are release 1.1's with the patches in fix/, so releases
+1.0 to 1.3 still build from their own sources in the same checkout, byte for
+byte. The fix keeps the routed count logic and adds the new term on four
+spares of cluster c08, kind for kind (two NOR2, a NAND2 and a MUX2), which
+fix/mapping.tsv wires in by 18 pin moves. It is a scripted stage on the
+routed release 1.3 database (`make fix-layout`; tools/README.rst names the
+tool of each step) that creates, moves, resizes and removes no cell, and
+routes only the 11 touched nets. Release 1.4 has its own sign-off
+configuration, signoff/colobus_spg_discards.toml, with the same limits, a
+frozen check that starts from the routed release 1.3 design and keeps its
+base layers, pins, pin order and outline with no exception, equivalence
+against release 1.4's resynthesized RTL, and its own goals. The plan's
+review findings D1 to D9 are in doc/design_review.rst.
+
+Release 1.4 is commit efb9592, tagged v1.4. A clean checkout of it, beside
+the locked limits, ran `make signoff` (run r25): the five layouts came out
+byte for byte as in their working builds, every own check passed on
+releases 1.3 and 1.4 and only the trunk report failed on releases 1.0 to
+1.2, on their seven hops alone. Release 1.4's sign-off ended SIGNOFF OPEN
+on mutants alone, with 30 checks passed, the record of r24 among them, and
+every figure below as in r24. To fit the session the sign-offs of releases
+1.1 to 1.4 ran side by side with the same commands, each in its own output
+folder, after release 1.0's (r25 gives each verdict). Commit efb9592 adds
+to dd80c12, whose layout r24 built, the bench, the pending row, the
+activity check and documents; later commits touch only documents and
+runs/. The table gives release 1.4's figures; rows not listed are as in
+release 1.3.
+
+| target | goal or limit | measured | run, commit |
+|---|---|---|---|
+| DISCARDS after 14, 15, 16 and 17 malformed bursts, then rst_n | 14, 15, 15, 15, then 0 | as expected on release 1.4 (bench run discards, with back-to-back bursts, both resets at 15 and updates swept over the last step); on release 1.1's RTL it fails, 0 after the 16th | r24, aadedbf; r25, efb9592 |
+| cells added, removed, moved, resized | 0 (base layers frozen) | 0, 0, 0, 0; frozen check passing on base layers, pins, pin order and outline, no cell excepted | r24; r25, efb9592 |
+| spares used | 4, in c08 | 4 in c08 (nor 2, nand 1, mux 1), no flip-flop; 822 remain | r24; r25 own spare report, efb9592 |
+| nets rerouted | about 20, at most 60 | 11 (the touched nets alone) | r24; r25, efb9592 |
+| routed setup slack, slow corner aged | +0.582 ns kept | +0.582 ns (0.5822); through the new logic +5.408 ns | r24; r25, efb9592 |
+| routed hold slack, fast corner | +0.059 ns kept | +0.059 ns (0.0592); through the new logic +0.479 ns | r24; r25, efb9592 |
+| static IR drop, worst rail | 0.425% | 0.42% (0.4207%) | r24; r25, efb9592 |
+| full-load power (sign-off, workload) | | 78.555 mW (release 1.3 78.552) | r24; r25, efb9592 |
+| idle standard-cell power | 15% of full load or less | 3.2% (1.418 mW against 44.712 mW) | r24; r25 own idle-power check, efb9592 |
+| masks changed | Metal1 to Metal5 and Via1 to Via4 at most | Metal2 to Metal5 and Via1 to Via4 (eight); Metal1, TopVia1, TopMetal1, the power grid and every base layer unchanged | r24; r25 layer comparison, efb9592 |
+| spare reach | kept | 148.6 um, 97.4 um in the zones, over the unused spares | r24; r25 own spare report, efb9592 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open, signoff/pending), 19 of 20; the one draw in the new logic caught | r24, aadedbf; r25, efb9592 |
+| hand-off views against flat timing | within 5 ps | 2.94 ps slow, 2.10 ps typical, 1.58 ps fast | r24 view check, dd80c12 |
+
+Closed in release 1.4: the change of function with its bench (the new run
+fails on release 1.1's RTL and passes on release 1.4's, at RTL and on the
+synthesized and routed netlists), the frozen check with base layers kept,
+the equivalence of the layout's netlist with release 1.4's resynthesized
+RTL (by the sign-off and by the project's own proof, whose second self-test
+turns one of the used spares into a NAND and fails), LVS, DRC and
+antennas, the goals above, the own checks on the release 1.4 layout
+(clock report with each branch, trunk report, spare report with the mapping
+and its self-test, the GDS layer and power-grid comparison with its
+self-test, scan shift, reset outputs, derates, idle power), the activity
+check on release 1.4's sources, and the hand-off views with their check.
+
+Open in release 1.4, with its best figure and cause:
+
+* Mutants: 23 of 30 against 26 on release 1.4's sources; every survivor is
+  release 1.0's or 1.1's (the row in signoff/pending starts with "tool:").
+* As in release 1.3: no metal density or fill check at block level, SRAMs
+  as black boxes in DRC and LVS, no glitch power, and no chip-level run has
+  read the views. The derivative build's use of flow/clock_pairs.tcl has
+  not been run from RTL.
+* The plan's section was written while the stage's first complete run was
+  in progress, after three attempts that stopped before any wire was judged;
+  the goals were set before that run and not changed (r24).
+* rst_n clears the four Gray bits at once, so an update within four
+  ring_clk periods of rst_n may read any value (review D1, now in the
+  specification). The zero-delay bench never shows a torn value.
+* No scan pattern set exists for the block; one must be generated from the
+  release 1.4 netlist, since capture of the count changes.
+* `signoff run --release` has not been run on releases 1.1 to 1.4; its bars
+  would fail on mutants.
+
 ## Using the repository
 
 | command | what it does |
@@ -349,23 +436,27 @@ Open in release 1.3, with its best figure and cause:
 | `make ci` | the CI checks: model self-check, the committed vectors against their generator, sign-off of lock, design, bench, coverage and mutants, the activity check and its self-test, the flow through detailed placement, equivalence of the placed netlist, the floorplan and scan target check and its self-test, and the early sign-off on the placed DEF |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make cts`, `make route`, `make gds` | clock tree, routing and the merged GDS |
-| `make signoff` | the four releases from a clean checkout: release 1.0 to GDS, release 1.1 by its ECO, release 1.2 by its spare stage and release 1.3 by its trunk stage, the project's own checks on the four layouts (`make own-routed`, `make eco-own-routed`, `make spare-own-routed`, `make trunk-own-routed`), then the whole sign-off of each, and last the list of own checks that failed |
+| `make signoff` | the five releases from a clean checkout: release 1.0 to GDS, release 1.1 by its ECO, release 1.2 by its spare stage, release 1.3 by its trunk stage and release 1.4 by its metal-only fix, the project's own checks on the five layouts (`make own-routed`, `make eco-own-routed`, `make spare-own-routed`, `make trunk-own-routed`, `make fix-own-routed`), then the whole sign-off of each, and last the list of own checks that failed |
 | `make eco` | release 1.1: patch a copy of the sources, synthesize it, and apply the ECO to the routed 1.0 database, into `build/colobus_spg_sat/` |
 | `make eco-own-routed`, `make eco-handoff`, `make eco-activity-check` | the own checks, the hand-off views with their check, and the activity check, for release 1.1 |
 | `make spare-layout` | release 1.2: choose the cluster sites and add the spares to the routed release 1.1 database, into `build/colobus_spg_spare/` |
 | `make spare-own-routed`, `make spare-handoff`, `make spare-report`, `make spare-report-selftest` | the own checks and the hand-off views with their check for release 1.2, and the spare report with its self-test |
 | `make trunk-scratch`, `make trunk-layout` | release 1.3: the driver arrangement and the route of the touched nets on a copy, stopping before repair and fill; and the stage on the routed release 1.2 database, into `build/colobus_spg_trunk/` |
 | `make trunk-own-routed`, `make trunk-handoff`, `make clock-branch-selftest`, `make trunk-picture` | the own checks (with each clock branch against the plan) and the hand-off views with their check for release 1.3, the branch check's self-test, and the close view of the gate cluster |
+| `make fix-layout` | release 1.4: patch a copy of release 1.1's sources, synthesize it, and move the pins of fix/mapping.tsv on the routed release 1.3 database, into `build/colobus_spg_fix/` |
+| `make fix-own-routed`, `make fix-handoff`, `make fix-layers`, `make fix-activity-check` | the own checks and the hand-off views with their check for release 1.4, the GDS layer and power-grid comparison with release 1.3, and the activity check on release 1.4's sources |
 | `make clock-report`, `make trunk-report`, `make equiv-routed`, `make own-checks` | the own checks one by one: clock insertion and skew, trunk width and spacing, the routed netlist's equivalence proof, scan shift, reset outputs, derates and idle power, with the self-tests (`make trunk-report-selftest` and the others) |
 | `make activity-check`, `make activity-check-selftest` | the macro enables, idle clock-gate enables and pass lengths through probes on every bench run |
 | `make handoff`, `make view-check`, `make view-check-selftest` | the hand-off views of the routed block, and their check in a harness of three copies against flat timing |
 | `make synth-units`, `make cell-census` | the cell count by unit, and the cells that each layout step adds |
-| `make picture` | the layout picture above, drawn from the routed release 1.3 DEF |
+| `make picture` | the layout picture above, drawn from the routed release 1.4 DEF with the used cluster marked |
 
 `make ci` also runs, for release 1.1, the patched model's check, the
 patched vectors against their generator, the sign-off of lock, design and
-bench of its configuration, and its activity check, and for releases 1.2
-and 1.3 the sign-off of lock and design of their configurations.
+bench of its configuration, and its activity check, for releases 1.2
+and 1.3 the sign-off of lock and design of their configurations, and for
+release 1.4 the patched model's check, the sign-off of lock and design of
+its configuration and its activity check.
 
 `make ci` is the test command. It needs the installed tools that the CI
 script checks for: the sign-off command `signoff` (the project's sign-off;
@@ -400,4 +491,5 @@ run.
 | eco/ | release 1.1: the RTL, model and bench patches, the ECO's make rules, its scan netlist script and its design description |
 | spare/ | release 1.2: the spare plan (mix, grid, reach, keep-out) and the spare stage's make rules |
 | trunk/ | release 1.3: the cells that the stage moves, the expected insertion of each clock branch, and the stage's make rules |
-| signoff/ | the sign-off configurations of the four releases, the locked limits and the pending list |
+| fix/ | release 1.4: the RTL, model and bench patches on release 1.1's sources, the mapping table of the pins that the fix moves, its design description and make rules |
+| signoff/ | the sign-off configurations of the five releases, the locked limits and the pending list |
