@@ -248,3 +248,14 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (51.7%)
+   * - r25_release_1_4
+     - efb9592
+     - release 1.4: make signoff of the five releases from a clean
+       checkout, the five layouts byte for byte, every own check passing on
+       releases 1.3 and 1.4; release 1.4's sign-off open on mutants alone
+     - +0.582
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.283 (51.7%)
