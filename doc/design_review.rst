@@ -419,3 +419,116 @@ findings and their fixes:
      - The integration notes state that any pattern set for the block is
        generated from the release 1.4 netlist. The chains do not change.
      - Scan shift on the release 1.4 layout (``make fix-own-routed``).
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (doc/plan.rst, Release 2.0) was read once more,
+fresh, before its first layout run, with release 1.4's RTL, the RTL patch
+of release 2.0 and the constraints of both modes, for failures at limits,
+errors and mode changes. The findings and what answers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Scan shift through the rebuilt trees. A new gate whose test enable
+       were tied low, or left on a net that test mode does not drive, would
+       stop the clock of its bank in shift, and every chain through that
+       bank would lose its bits.
+     - high
+     - Every gate of release 2.0 is an spg_clock_gate, whose test enable is
+       test_mode, held high in shift mode.
+     - The own scan-shift check flushes all nine chains of the routed
+       netlist in test mode; the locked scan bench runs on release 2.0's
+       RTL.
+   * - E2
+     - Clock gates at the idle transitions. A bank's gate sits behind its
+       unit's gate. While the unit gate is shut, the inner latch stays open
+       on the low clock and follows its enable, so the first edge after an
+       idle spell reaches the bank exactly when the old hold multiplexer
+       would have loaded it. No edge is lost or added, but the case rests
+       on the latch's polarity.
+     - checked
+     - None needed.
+     - The sign-off's comparison of the routed netlist with release 1.4's
+       RTL (gates proved as enables); the locked bench's runs with idle
+       spells (small, back_to_back, stalls) on release 2.0's RTL.
+   * - E3
+     - Enable timing. A gate's latch takes its enable before the rising
+       edge at the gate, which comes earlier than at its bank by the
+       bank's subtree. The enables are decodes of registered signals, but
+       an enable that left a register late in the cycle would miss.
+     - low
+     - None in the RTL; the clock-gating checks are timed with the rest.
+     - The tree step's slow-corner report and the sign-off's timing, which
+       includes the gates' enable pins.
+   * - E4
+     - Hold behind the removed multiplexers. hold_real and hold_imag now
+       take acc_real and acc_imag straight, and the loader's words take
+       in_data straight. Where a bank's gated clock comes later than its
+       source's, some 1,000 such paths need hold repair at the fast corner,
+       and the cells that it adds toggle with the accumulators.
+     - medium
+     - Read hold before repair and the hold cells after the tree; above
+       2,000 hold cells, the gated subtrees are balanced before routing.
+     - The release 2.0 run records (hold cells by step, power by role).
+   * - E5
+     - Hold at both corners after downsizing. Repair after the tree resizes
+       cells both ways, and the second cause removes buffers that also
+       delayed short paths.
+     - medium
+     - The flow repairs hold with both corners loaded and keeps its 0.1 ns
+       margin.
+     - Hold slack at the slow, typical and fast corners in the sign-off
+       and the run record.
+   * - E6
+     - The trunk at the insertion cap. Each new gate adds its delay and a
+       subtree below its unit's tree, and a wider skew bound lets branches
+       spread further, so insertion could grow from 2.21 ns towards the
+       3.0 ns cap.
+     - medium
+     - Keep the trunk's drivers and branch buffers as in release 1.0; judge
+       insertion at the tree step.
+     - The own clock report (insertion, skew and each branch) after the
+       tree and on the routed block.
+   * - E7
+     - Spares before the tree. The clusters take about 2.6% of the cells'
+       sites before the tree and repairs place theirs, and buffer removal
+       during repair could take out a spare buffer or inverter, whose
+       output is open.
+     - medium
+     - Spares and ties are fixed in place, and every spare but the
+       flip-flops is kept from repair.
+     - The spare report and its self-test on the routed release 2.0 layout
+       (every spare present, unused and tied, reach within the rule).
+   * - E8
+     - Spare flip-flops and the tree. A spare flip-flop's clock pin is on a
+       tie net, so it must not become a sink of the tree or a link of a
+       chain.
+     - low
+     - Spares go in after scan stitching, on tie nets of their own.
+     - The spare report (clock pins on ties) and the scan-shift check's
+       chain lengths, which stay those of release 1.4.
+   * - E9
+     - Reset. A gate's latch has no reset. During rst_n every enable is low
+       (in_valid, hold_load, walk_load, walk_step and advance come from
+       reset registers), so the latch follows a low enable, and the gated
+       registers are cleared asynchronously as before.
+     - checked
+     - None needed.
+     - The locked reset bench on release 2.0's RTL and the own reset-outputs
+       check on the routed netlist.
+   * - E10
+     - The idle-power self-test holds every clock gate open by its cell. It
+       now also opens the 30 inner gates, and must still fail over the
+       limit.
+     - low
+     - None needed.
+     - The idle-power self-test on the release 2.0 layout.

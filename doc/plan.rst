@@ -1156,3 +1156,323 @@ table's first one stops it), routes the touched nets incrementally with the
 settings of flow/eco_route.tcl, extracts the whole block again, stops if a
 margin was lost beyond the 0.7 ps above, checks that no cell was added,
 moved, changed or removed, and writes the database, DEF, GDS and netlist.
+
+Release 2.0: the next base-layer build
+--------------------------------------
+
+Release 2.0 is the block that the chip's next base-layer tape-out builds
+from sources. It has release 1.4's function, bench, pins, pin order and
+outline, and it is laid out from synthesis to GDS by the flow alone: the
+spare clusters of release 1.2 and the trunk drivers of release 1.3 are made
+inside the flow, not by stages on a routed block. It also takes back a
+tenth of the standard-cell power that release 1.4 spends at full load.
+Releases 1.0 to 1.4 stay as they are and build byte for byte as before.
+
+Where the power goes. Two analyses give release 1.4's standard-cell power
+at full load, on the workload run at typ_1p20V_25C. The sign-off's power
+check gives 49.91 mW (power_mw 78.555 less 28.644 mW of macros, r25). The
+project's idle-power check, whose analysis reads the scan flip-flops'
+clock-pin power once, gives 44.712 mW: 19.507 mW sequential, 17.148 mW
+combinational and 8.057 mW in the clock network (r24). The sign-off counts
+the clock-pin power of each scan flip-flop about twice (r11), so the
+difference lies almost all in the flip-flops. ``scripts/power_roles.py``
+sorts the sign-off's instance table by role, from the name that each step of
+the flow gives a cell, and by unit (r26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cells
+     - mW (sign-off)
+     - share
+   * - flip-flops
+     - 4,654
+     - 26.290
+     - 52.7%
+   * - clock tree (clkbuf_* and the trunk's clock_* cells)
+     - 1,215
+     - 7.459
+     - 14.9%
+   * - root-level clock gates
+     - 6
+     - 0.033
+     - 0.1%
+   * - timing repair (rebuffer* and remap*)
+     - 5,332
+     - 6.109
+     - 12.2%
+   * - hold and delay cells
+     - 1,727
+     - 0.942
+     - 1.9%
+   * - fanout and slew buffers
+     - 947
+     - 0.538
+     - 1.1%
+   * - reset and scan-enable trees
+     - 1,320
+     - 0.000
+     - 0.0%
+   * - port buffers
+     - 115
+     - 0.009
+     - 0.0%
+   * - spares and ties
+     - 1,421
+     - 0.000
+     - 0.0%
+   * - other logic
+     - 27,231
+     - 8.531
+     - 17.1%
+
+By unit, the lane array takes 28.29 mW (15.26 in flip-flops, 4.87 in timing
+repair, 7.77 in logic), the clock network 7.49, the transform 5.75, the bin
+buffer 3.55, the loader 2.77, the raw store 0.92, control 0.60, the output
+stage 0.26 and the register ring 0.24 mW. The reset and scan-enable trees
+take nothing, since both nets stay still in the workload.
+
+The repair cells, traced back through their buffer chains to the net that
+they drive, are mostly on two kinds of net. The bin buffer's 320-bit row
+(u_bin_buffer.row, toggling 0.45 times a clock) reaches two a22oi select
+gates in each of the eight lanes, across the lane band, and takes 1,085
+repair cells and 3.30 mW. The lanes' own logic takes 1,636 cells (0.77 mW),
+the transform's row 363 (0.69 mW) and the operand registers 440 (0.63 mW).
+Of the repair cells, 5,028 were made by timing-driven global placement,
+which keeps its buffers once the placement's overflow falls below the
+placer's threshold. At that point the placer read a worst slack of -16 ns,
+then -2.9 ns, on wire estimates of an unfinished placement, while the tree
+step later found 7 endpoints short by at most 0.55 ns and the routed block
+closed at +0.58 ns. Hold repair is mostly on the SRAMs' inputs: 680 of
+its 1,727 cells sit only on scan links (0.18 mW).
+
+The flip-flops include banks that hold for almost every clock and still
+take its edge, since synthesis builds their enable as a hold multiplexer
+(toggles of each bit per clock of the workload, from its activity file):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - bits
+     - mW (sign-off)
+     - toggles per clock
+   * - u_loader.first_half (eight 40-bit words)
+     - 320
+     - 1.346
+     - 0.001
+   * - u_loader.second_half (four words)
+     - 160
+     - 0.672
+     - 0.002
+   * - each lane's hold_real and hold_imag
+     - 448
+     - 1.657
+     - 0.003
+   * - each lane's code_i, code_j, walk_i and walk_j
+     - 128
+     - 0.487
+     - 0.002 to 0.025
+   * - the drain's scaled_* and entry_* registers
+     - 108
+     - about 0.4
+     - about 0.03
+
+The clock tree has 1,215 cells for 4,654 register sinks and ten SRAMs. Below
+each unit's branch buffer the tree builder made 6 to 15 levels where eight
+sinks to a leaf need three or four: 287 of its 560 inner cells drive a
+single cell, and these chains take 1.21 mW. They pad the early branches to
+the latest one (insertion 1.66 to 1.88 ns after the tree step, skew held
+within the tree builder's bound of 0.2 ns).
+
+What release 2.0 takes back. Each cause below has its expected saving in
+the own analysis and in the sign-off's figure, and the stage at which it is
+read. The goal is 40.2 mW in the own analysis, 4.51 mW below release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - change
+     - expected, own
+     - expected, sign-off
+     - read at
+   * - banks clocked while they hold
+     - clock gates in the RTL for the five groups above (1,164 bits behind
+       36 gates in all, 30 of them new)
+     - -3.6 mW
+     - -5.2 mW
+     - synthesis (gates, cells), clock tree (gated sinks), own power
+       after the tree
+   * - buffers kept from global placement
+     - timing-driven global placement keeps no cells; repair after
+       placement fixes slews and loads, and repair after the tree fixes
+       timing on the placed design with its real tree
+     - -0.8 mW
+     - -0.8 mW
+     - placement (cells by step, slack after the tree)
+   * - padding chains in the clock tree
+     - the tree builder's skew bound from 0.2 to 0.35 ns, inside the own
+       clock report's 0.6 ns
+     - -0.6 mW
+     - -0.6 mW
+     - clock tree (cells, levels, insertion, hold before repair)
+   * - setup margin for later fixes
+     - timing repair after the tree keeps 0.25 ns of setup in hand
+     - +0.1 mW
+     - +0.1 mW
+     - clock tree (cells added by repair)
+   * - total
+     -
+     - -4.9 mW, to 39.8 mW
+     - -6.5 mW, to 43.4 mW
+     -
+
+The first cause gives most of the saving. A gated bank no longer clocks its
+flip-flops (about 2.1 uW each in the own analysis and twice that in the
+sign-off's), nor the leaf buffers and wires of its part of the tree (about
+1.1 uW a sink in the own analysis). The 36 gates clock every cycle, about
+0.1 mW. The 1,164 hold multiplexers go too, about 21,100 um2 of cells.
+The second cause takes out the cells' internal power and their input loads
+on nets that toggle up to 0.45 times a clock. The wire of the 320-bit row
+stays, since every lane reads every bit, and so does most of its switching
+power. The third trades padding cells against hold buffers on paths between
+branches. Each is judged at placement or after the tree, with the own power
+check run on that database, before any routing.
+
+Not taken. The row's wire length is set by the floorplan (every lane
+reads the whole row), and moving macros or lanes is outside this release.
+Hold repair keeps the flow's margin of 0.1 ns, since hold into the SRAMs
+needs it and release 1.4 routed to +0.059 ns. The 680 hold cells on scan
+links (0.18 mW) stay. Flip-flops that load every clock (the link and write
+registers of the loader, the raw store's capture) keep their function:
+gating them would change what they hold between uses, which the
+register-by-register checks compare.
+
+The RTL change. Synthesis's own clock gating was tried on release 1.4's RTL
+and found no enable to take behind the RTL's unit clock gates, so release
+2.0 places the gates in the RTL: r20/rtl.patch on top of release 1.4's
+sources (``make r20-src``). Each bank's enable moves from its always_ff into
+a gate of the existing kind (spg_clock_gate, sg13g2_slgcp_1 with its test
+enable on test_mode, as the six root-level gates), and the bank loads on
+every edge of the gated clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable
+     - bits
+   * - u_loader, one per first_half word (8)
+     - loader unit clock
+     - in_valid, beat 0 to 7 of the word
+     - 40 each
+   * - u_loader, one per second_half word (4)
+     - loader unit clock
+     - in_valid, beat 8 to 15 of the slot
+     - 40 each
+   * - each lane, hold registers (8)
+     - lane clock
+     - hold_load
+     - 56 each
+   * - each lane, walker registers (8)
+     - lane clock
+     - walk_load or walk_step
+     - 16 each
+   * - lane array, scaled_* (1)
+     - west lane clock
+     - advance and take
+     - 66
+   * - lane array, entry_* (1)
+     - west lane clock
+     - advance and scaled_valid
+     - 42
+
+The accumulate loop (acc_real and acc_imag, the 28-bit add and its choice
+on term_first) stays as the architecture fixes it; the hold registers sit
+after it. In functional mode (test_mode low) every gated register takes
+exactly the values it took before, which the sign-off's comparison of the
+routed netlist with release 1.4's RTL proves register by register (it
+proves clock gates as enables). The change passes release 1.4's locked
+bench on release 2.0's RTL, and the routed netlist is proved against
+release 2.0's RTL. Release 2.0's sign-off configuration uses release 1.4's
+design file, so its bench, model and mutants are release 1.4's.
+
+What stays.
+
+* The outline, pins and pin order of release 1.4. The sign-off's frozen
+  check starts from release 1.4's routed design and keeps pins, pin_order
+  and outline only.
+* The constraints by mode and the long-life set-up as they are, with the
+  aging and OCV derates and the transition limits.
+* The nine scan chains and their ports, stitched by location after global
+  placement as in release 1.0. The 30 new gates open in test mode, as the
+  root-level gates do, so every chain shifts through them.
+* The macro placement and floorplan of release 1.0 (51.7% starting
+  utilization, r07); the data flow gives no reason to move a macro.
+* The spare clusters by release 1.2's plan: the same kinds, mix and rule of
+  sites, inserted after scan stitching and detailed placement, in free
+  sites chosen by ``scripts/spare_sites.py`` from the placed design, and
+  before the clock tree. A spare flip-flop's clock pin is on a tie net, so
+  neither the scan stitch nor the tree builder sees it. The count follows
+  from the rule on the placed design (59 clusters and 1,121 cells on
+  release 1.1's layout). Spares and their ties are fixed in place, and
+  every spare but the flip-flops is kept from removal by repair.
+* The root-level drivers facing their gates, made in the flow: release
+  2.0's clock tree step runs the trunk script and then turns each driver
+  and slides each gate as release 1.3 did (``flow/clock_pairs.tcl``), so
+  that the trunk report passes with no stage on a routed block.
+
+Margins. The slow corner, aged, keeps at least 0.25 ns of setup slack for
+later metal-only fixes: a fix on spares runs through size-1 cells and up to
+150 um of wire to its cluster, which costs a path about 0.2 ns more than
+synthesis would give it. Timing repair after the tree therefore aims at
+0.25 ns. Hold repair keeps the flow's 0.1 ns margin, and the routed hold
+slack is reported at each corner.
+
+Goals, set before the first layout run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 2.0 goal
+   * - standard-cell power, own analysis, full load
+     - 44.712 mW
+     - 40.2 mW or less (expected 39.8)
+   * - standard-cell power, sign-off (power_mw less macros)
+     - 49.91 mW
+     - 45.4 mW or less (expected 43.4)
+   * - cell area
+     - 667,717 um2
+     - 667,718 um2 or less (expected about 625,000)
+   * - cells by step: synthesized, placement repair, trees, clock tree,
+       hold, spares
+     - 32,127, 5,028 + 947, 1,650, 1,215, 1,719, 1,121 (r12, r21)
+     - about 31,000; 1,500 at most; 1,650; 1,215 at most; 2,000 at most;
+       about 1,120
+   * - setup slack, slow corner aged
+     - +0.582 ns
+     - +0.25 ns or more
+   * - hold slack, each corner
+     - +0.059 ns (fast)
+     - 0 or more at each corner
+   * - clock insertion and skew, slow corner
+     - 2.212 and 0.518 ns
+     - 3.0 ns cap and 0.6 ns, each branch reported
+   * - idle power share
+     - 3.2%
+     - 15% or less
+   * - IR drop
+     - 0.4207%
+     - 2.5% limit, expected about 0.40%
+
+The build. ``make r20-layout`` builds release 2.0 from a clean checkout into
+build/r20: release 2.0's sources, synthesis with the frozen settings,
+floorplan, placement with scan, the spares, the clock tree with the driver
+pairs, routing with the flow's repair, fill and GDS. Release 2.0's settings
+and hooks live in flow/r20 and are chosen by the build's own configuration,
+so releases 1.0 to 1.4 keep theirs.

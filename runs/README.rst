@@ -259,3 +259,14 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (51.7%)
+   * - r26_power_by_role
+     - f124f11
+     - release 1.4's standard-cell power by role, unit, repaired net and
+       register bank, from the r25 sign-off's instance table; the causes of
+       release 2.0's plan
+     -
+     -
+     -
+     -
+     -
+     -
