@@ -88,8 +88,9 @@ VARIANT := lanes$(LANES)
 RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/colobus_spg/$(VARIANT)
 LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/colobus_spg/$(VARIANT)
 REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/colobus_spg/$(VARIANT)
+FLOW_CONFIG ?= $(FLOW_LAYOUT)/config.mk
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-        DESIGN_CONFIG=$(FLOW_LAYOUT)/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
+        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
         NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) \
         SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
         -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc \
@@ -109,7 +110,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(RESULTS)/constraints.sha256
 # Drop each stage whose own scripts have changed since it was made
 # Each stage keeps the hash of its scripts beside its database. ORFS then redoes the dropped
 # stage and, by its own dates, every later one.
-STAGE_SCRIPTS := \
+STAGE_SCRIPTS ?= \
     2_1_floorplan.odb:config.mk,core_size.tcl,floorplan.tcl,colobus_spg.pins,scan_replace.tcl,regions.tcl,make_tracks.tcl,fastroute.tcl \
     2_3_floorplan_tapcell.odb:tapcell.tcl \
     2_4_floorplan_pdn.odb:pdn.tcl \
