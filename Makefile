@@ -36,28 +36,39 @@ route: flow-route
 # Write the final DEF and the merged GDS into build/colobus_spg
 gds layout: flow-layout
 
-# Build release 1.0 from RTL and releases 1.1 to 1.4 from the routed databases before them, then
-# run the project's own checks on the five layouts and the whole sign-off of each. Every step runs
-# to the end, the own checks that failed are listed last, and any failure fails the target.
+# Build release 1.0 from RTL, releases 1.1 to 1.4 from the routed databases before them and release
+# 2.0 from its own sources, then judge the six layouts. The six sign-offs run in the background,
+# SIGNOFF_PARALLEL at a time on SIGNOFF_THREADS threads each, while the project's own checks run on
+# the six layouts one after the other. Every step runs to the end, the own checks that failed are
+# listed last, and any failure fails the target.
 OWN_FAILED ?= build/own_failed.txt
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_THREADS ?= 4
+SIGNOFF_CONFIGS = signoff/colobus_spg.toml signoff/colobus_spg_sat.toml $(SPARE_SIGNOFF) $(TRUNK_SIGNOFF) \
+    $(FIX_SIGNOFF) $(R20_SIGNOFF)
 
-signoff: flow-layout eco-layout spare-layout trunk-layout fix-layout
-	@mkdir -p $(dir $(OWN_FAILED)) && rm -f $(OWN_FAILED) && touch $(OWN_FAILED); \
+signoff: flow-layout eco-layout spare-layout trunk-layout fix-layout r20-layout
+	@mkdir -p $(dir $(OWN_FAILED)) build/signoff && rm -f $(OWN_FAILED) && touch $(OWN_FAILED); \
+	echo "signoff: $(words $(SIGNOFF_CONFIGS)) sign-offs in the background, $(SIGNOFF_PARALLEL) at a time"; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I {} sh -c \
+	    'name=$$(basename {} .toml); signoff run {} -j $(SIGNOFF_THREADS) --out build/signoff/$$name \
+	        > build/signoff/$$name.log 2>&1; code=$$?; echo "signoff: $$name exit $$code, $$(tail -1 build/signoff/$$name.log)"; exit $$code' \
+	    > build/signoff/verdicts.txt 2>&1 & signoffs=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory own-routed || status=1; \
 	$(MAKE) --no-print-directory eco-own-routed || status=1; \
 	$(MAKE) --no-print-directory spare-own-routed || status=1; \
 	$(MAKE) --no-print-directory trunk-own-routed || status=1; \
 	$(MAKE) --no-print-directory fix-own-routed || status=1; \
-	signoff run signoff/colobus_spg.toml -j $(FLOW_THREADS) || status=1; \
-	signoff run signoff/colobus_spg_sat.toml -j $(FLOW_THREADS) || status=1; \
-	signoff run $(SPARE_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
-	signoff run $(TRUNK_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
-	signoff run $(FIX_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) --no-print-directory r20-own-routed || status=1; \
+	echo "signoff: own checks done, waiting for the sign-offs"; \
+	wait $$signoffs || status=1; \
+	cat build/signoff/verdicts.txt; \
+	[ "$$(grep -c "exit 0, SIGNOFF \(PASS\|OPEN\)" build/signoff/verdicts.txt)" -eq $(words $(SIGNOFF_CONFIGS)) ] || status=1; \
 	if [ -s $(OWN_FAILED) ]; then \
 	    echo "signoff: own checks that failed:"; sed 's/^/    /' $(OWN_FAILED); \
 	else \
-	    echo "signoff: every own check passed on the five layouts"; \
+	    echo "signoff: every own check passed on the six layouts"; \
 	fi; \
 	exit $$status
 
@@ -213,6 +224,7 @@ include eco/eco.mk
 include spare/spare.mk
 include trunk/trunk.mk
 include fix/fix.mk
+include r20/r20.mk
 
 # Draw the routed release 1.4 layout with its spare clusters, the ones that the fix uses, and the
 # clock trunks

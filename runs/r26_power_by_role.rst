@@ -1,7 +1,7 @@
 r26: release 1.4's power by role and unit
 =========================================
 
-Commit: the release 2.0 plan commit. Inputs: the sign-off's instance power
+Commit: f124f11 (the analysis script lands with the release 2.0 plan). Inputs: the sign-off's instance power
 table of release 1.4 from r25 (clean make signoff of efb9592), the routed
 release 1.4 netlist, and the workload's activity file of the own idle-power
 check on release 1.4 (r24).

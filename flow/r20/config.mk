@@ -1,0 +1,26 @@
+# colobus_spg release 2.0 layout settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+R20_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Keep no cells from timing-driven global placement
+# Its repair ran on wire estimates of an unfinished placement (a worst slack of -16 ns, then -2.9 ns)
+# and kept 5,028 buffers in release 1.0. Placement stays timing-driven, and timing is repaired after
+# the tree on the placed design.
+export GPL_KEEP_OVERFLOW = 0
+
+# Add the spare clusters after detailed placement
+export POST_DETAIL_PLACE_TCL = $(R20_FLOW_DIR)/place_finish.tcl
+
+# Face the trunk drivers to their gates before the tree is built
+export PRE_CTS_TCL = $(R20_FLOW_DIR)/clock_tree.tcl
+
+# Let the tree builder spread branches further before it pads them
+# Below each unit's branch buffer it made 6 to 15 levels to hold 0.2 ns, and 287 of its inner cells
+# drive a single cell. The own clock report allows 0.6 ns.
+export CTS_MAX_SKEW = 0.35
+
+# Keep setup margin for later metal-only fixes
+# A fix on spares runs through size-1 cells and up to 150 um of wire to its cluster.
+export SETUP_SLACK_MARGIN = 0.25

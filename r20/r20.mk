@@ -1,0 +1,127 @@
+# Release 2.0: release 1.4's function laid out again from its sources, with clock gates on the banks
+# that hold, the spare clusters and the facing trunk drivers made by the flow
+
+R20_BUILD := build/r20
+R20_SRC := $(R20_BUILD)/src
+R20_PATCHES := r20/rtl.patch
+R20_RTL_FILES = $(addprefix $(R20_SRC)/,$(RTL_FILES))
+R20_OUT ?= build/colobus_spg_2
+R20_SIGNOFF := signoff/colobus_spg_2.toml
+R20_FLOW_BUILD := $(R20_BUILD)/flow
+R20_RESULTS := $(abspath $(R20_FLOW_BUILD))/orfs/results/ihp-sg13g2/colobus_spg/$(VARIANT)
+R20_LOGS := $(abspath $(R20_FLOW_BUILD))/orfs/logs/ihp-sg13g2/colobus_spg/$(VARIANT)
+R20_REPORTS := $(abspath $(R20_FLOW_BUILD))/orfs/reports/ihp-sg13g2/colobus_spg/$(VARIANT)
+
+# Stage scripts of release 2.0, for the stamps that redo a stage when its scripts change
+R20_STAGE_SCRIPTS := \
+    2_1_floorplan.odb:config.mk,r20/config.mk,core_size.tcl,floorplan.tcl,colobus_spg.pins,scan_replace.tcl,regions.tcl,make_tracks.tcl,fastroute.tcl \
+    2_3_floorplan_tapcell.odb:tapcell.tcl \
+    2_4_floorplan_pdn.odb:pdn.tcl \
+    3_3_place_gp.odb:global_place_start.tcl,global_place_finish.tcl,scan_stitch.tcl,scan_procs.tcl,fanout_tree.tcl,reset_tree.tcl \
+    3_5_place_dp.odb:place_finish.tcl,r20/place_finish.tcl,r20/spares.tcl,../scripts/spare_sites.py,../spare/spares.json \
+    4_1_cts.odb:clock_tree.tcl,clock_pairs.tcl,r20/clock_tree.tcl,clock_repair.tcl \
+    5_1_grt.odb:route_setup.tcl \
+    5_2_route.odb:route_repair.tcl
+
+R20_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(R20_FLOW_BUILD) RTL_FILES="$(R20_RTL_FILES)" \
+    FLOW_CONFIG=$(abspath flow/r20/config.mk) STAGE_SCRIPTS="$(R20_STAGE_SCRIPTS)" DESIGN_OUT=$(R20_OUT) \
+    SIGNOFF_CONFIG=$(R20_SIGNOFF)
+
+.PHONY: r20-src r20-synth r20-place r20-ci r20-cts r20-grt r20-layout r20-signoff r20-early r20-equiv
+.PHONY: r20-own-routed r20-handoff r20-census r20-power-roles signoff-function-r20
+
+# Copy release 1.4's sources and apply release 2.0's patch
+$(R20_BUILD)/src.sha256: FORCE $(FIX_SRC)/applied
+	@$(call update_stamp,$@,$(FIX_BUILD)/src.sha256 $(R20_PATCHES))
+
+$(R20_SRC)/applied: $(R20_BUILD)/src.sha256
+	@rm -rf $(R20_SRC) && mkdir -p $(R20_SRC)
+	@cp -r $(FIX_SRC)/. $(R20_SRC)/ && rm -f $(R20_SRC)/applied
+	@for patch in $(R20_PATCHES); do \
+	    patch -d $(R20_SRC) -p1 --quiet --no-backup-if-mismatch --forward < $$patch \
+	        || { echo "r20: $$patch does not apply"; exit 1; }; \
+	done
+	@sed 's|build/fix/src/|$(R20_SRC)/|g' fix/design.json > $(R20_SRC)/design.json
+	@echo "r20: release 1.4's sources patched for release 2.0 in $(R20_SRC)"
+	@touch $@
+
+r20-src: $(R20_SRC)/applied
+
+# Run the locked bench of release 1.4 on release 2.0's RTL
+signoff-function-r20: r20-src
+	signoff run signoff/colobus_spg_2_rtl.toml --only lock,design,bench -j 6 --out build/signoff/function_r20
+
+# Build release 2.0 stage by stage
+r20-synth: r20-src
+	@$(R20_FLOW) flow-synth
+
+r20-place: r20-src
+	@$(R20_FLOW) flow-place
+
+r20-ci: r20-src
+	@$(R20_FLOW) flow-ci
+
+r20-cts: r20-src
+	@$(R20_FLOW) flow-cts
+
+r20-grt: r20-src
+	@$(R20_FLOW) flow-grt
+
+r20-layout: r20-src
+	@$(R20_FLOW) flow-layout
+	cp $(R20_RESULTS)/6_final.v $(R20_OUT)/final.v
+
+# Judge the placed design's constraints and prove its netlist before routing
+r20-early: r20-ci
+	@$(R20_FLOW) layout-targets layout-targets-selftest signoff-early SIGNOFF_EARLY_OUT=build/signoff/early_r20
+
+r20-equiv: r20-ci
+	@$(R20_FLOW) equiv EQUIV_RTL_FILES="$(R20_RTL_FILES)"
+
+# Judge release 2.0 with its own sign-off configuration
+r20-signoff: r20-layout
+	signoff run $(R20_SIGNOFF) -j $(FLOW_THREADS)
+
+# Count the cells by step and sort the power by role
+r20-census: r20-layout
+	python3 scripts/cell_census.py --synth $(R20_FLOW_BUILD)/synth/lanes$(LANES)/colobus_spg.v \
+	    $(abspath $(R20_FLOW_BUILD))/placed.def $(R20_OUT)/final.def
+
+r20-power-roles:
+	python3 scripts/power_roles.py --instances build/signoff/colobus_spg_2/power/instances.tsv \
+	    --netlist $(R20_OUT)/final.v --top 12
+
+# The project's own checks on the release 2.0 layout
+# The spare report compares the layout with itself, since release 2.0 has no earlier layout.
+
+r20-own-routed: r20-layout
+	@status=0; \
+	for target in clock-report trunk-report trunk-report-selftest; do \
+	    $(MAKE) --no-print-directory $$target DESIGN_OUT=$(R20_OUT) TRUNK_HOP_SELFTEST=u_cg_bin.gclk \
+	        || { echo "r20-own-routed: $$target FAILED"; echo "release 2.0: $$target" >> $(OWN_FAILED); status=1; }; \
+	done; \
+	for target in spare-report spare-report-selftest; do \
+	    $(MAKE) --no-print-directory $$target SPARE_OUT=$(R20_OUT) SPARE_BASE=$(R20_OUT)/final.def \
+	        || { echo "r20-own-routed: $$target FAILED"; echo "release 2.0: $$target" >> $(OWN_FAILED); status=1; }; \
+	done; \
+	$(R20_FLOW) layout-targets layout-targets-selftest \
+	    || { echo "r20-own-routed: layout-targets FAILED"; echo "release 2.0: layout-targets" >> $(OWN_FAILED); status=1; }; \
+	$(MAKE) --no-print-directory r20-census \
+	    || { echo "r20-own-routed: cell census FAILED"; echo "release 2.0: cell-census" >> $(OWN_FAILED); status=1; }; \
+	$(MAKE) --no-print-directory equiv-routed-selftest EQUIV_NEEDS= EQUIV_ROUTED_DATABASE=$(R20_RESULTS)/6_final.odb \
+	    DESIGN_OUT=$(R20_OUT) EQUIV_RTL_FILES="$(R20_RTL_FILES)" EQUIV_ROUTED_BUILD=$(R20_BUILD)/equiv_routed \
+	    || { echo "r20-own-routed: equiv-routed FAILED"; echo "release 2.0: equiv-routed" >> $(OWN_FAILED); status=1; }; \
+	$(MAKE) --no-print-directory own-checks CHECKS_DEF=$(R20_OUT)/final.def CHECKS_BUILD=build/checks/r20 \
+	    CHECKS_SIGNOFF=$(R20_SIGNOFF) RESET_RTL_ROOT=$(R20_SRC) IDLE_POWER_DESIGN=fix/design.json \
+	    || { echo "r20-own-routed: own-checks FAILED"; echo "release 2.0: own-checks" >> $(OWN_FAILED); status=1; }; \
+	exit $$status
+
+# Hand-off views of the release 2.0 layout, and their check
+r20-handoff: r20-layout
+	@$(MAKE) --no-print-directory handoff DESIGN_OUT=$(R20_OUT) IDLE_POWER_DESIGN=fix/design.json
+	@$(MAKE) --no-print-directory spare-report SPARE_OUT=$(R20_OUT) SPARE_BASE=$(R20_OUT)/final.def
+	@cp $(R20_OUT)/reports/spare_table.rst $(R20_OUT)/handoff/colobus_spg_spares.rst
+	@cp $(R20_OUT)/reports/spare_clusters.csv $(R20_OUT)/handoff/colobus_spg_spare_clusters.csv
+	@cd $(R20_OUT)/handoff && sha256sum colobus_spg* > SHA256SUMS && echo "r20-handoff: spare table added to the views"
+	@$(MAKE) --no-print-directory view-check DESIGN_OUT=$(R20_OUT)
+	@$(MAKE) --no-print-directory view-check-selftest DESIGN_OUT=$(R20_OUT)
