@@ -17,8 +17,8 @@ R20_STAGE_SCRIPTS := \
     2_1_floorplan.odb:config.mk,r20/config.mk,core_size.tcl,floorplan.tcl,colobus_spg.pins,scan_replace.tcl,regions.tcl,make_tracks.tcl,fastroute.tcl \
     2_3_floorplan_tapcell.odb:tapcell.tcl \
     2_4_floorplan_pdn.odb:pdn.tcl \
-    3_3_place_gp.odb:global_place_start.tcl,global_place_finish.tcl,scan_stitch.tcl,scan_procs.tcl,fanout_tree.tcl,reset_tree.tcl \
-    3_5_place_dp.odb:place_finish.tcl,r20/place_finish.tcl,r20/spares.tcl,../scripts/spare_sites.py,../spare/spares.json \
+    3_3_place_gp.odb:global_place_start.tcl,r20/global_place_start.tcl,r20/spare_sites.tcl,../r20/spares.tsv,global_place_finish.tcl,scan_stitch.tcl,scan_procs.tcl,fanout_tree.tcl,reset_tree.tcl \
+    3_5_place_dp.odb:place_finish.tcl,r20/place_finish.tcl,r20/spares.tcl,r20/spare_sites.tcl,../r20/spares.tsv \
     4_1_cts.odb:clock_tree.tcl,clock_pairs.tcl,r20/clock_tree.tcl,clock_repair.tcl \
     5_1_grt.odb:route_setup.tcl \
     5_2_route.odb:route_repair.tcl
@@ -125,3 +125,13 @@ r20-handoff: r20-layout
 	@cd $(R20_OUT)/handoff && sha256sum colobus_spg* > SHA256SUMS && echo "r20-handoff: spare table added to the views"
 	@$(MAKE) --no-print-directory view-check DESIGN_OUT=$(R20_OUT)
 	@$(MAKE) --no-print-directory view-check-selftest DESIGN_OUT=$(R20_OUT)
+
+# Read the full-load and idle power of the design after the tree, before routing
+R20_CTS_DEF := $(abspath $(R20_FLOW_BUILD))/cts.def
+
+.PHONY: r20-cts-power
+r20-cts-power: r20-cts
+	@DEF_DATABASE=$(R20_RESULTS)/4_1_cts.odb DEF_FILE=$(R20_CTS_DEF) $(LAYPNR) -exit -no_splash -threads 4 \
+	    -log $(R20_LOGS)/4_cts_def.log $(abspath scripts/database_def.tcl) > /dev/null
+	@$(MAKE) --no-print-directory idle-power CHECKS_DEF=$(R20_CTS_DEF) CHECKS_BUILD=$(R20_BUILD)/checks_cts \
+	    IDLE_POWER_DESIGN=fix/design.json

@@ -22,6 +22,7 @@ if not synthesized:
 
 # Sort added cells by the step that names them
 GROUPS = [
+    ("spares and their ties", lambda name, cell: name.startswith("spare_")),
     ("SRAM tie cells", lambda name, cell: re.match(r"sg13g2_tie(hi|lo)", cell)),
     ("port buffers", lambda name, cell: re.match(r"(input|output|scan_in_buffer_|scan_out_buffer_)\d", name)),
     ("reset and scan-enable trees", lambda name, cell: re.match(r"(reset|scan_en)_buffer_", name)),

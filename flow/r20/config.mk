@@ -1,14 +1,11 @@
 # colobus_spg release 2.0 layout settings
 
-include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
-
 R20_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-# Keep no cells from timing-driven global placement
-# Its repair ran on wire estimates of an unfinished placement (a worst slack of -16 ns, then -2.9 ns)
-# and kept 5,028 buffers in release 1.0. Placement stays timing-driven, and timing is repaired after
-# the tree on the placed design.
-export GPL_KEEP_OVERFLOW = 0
+include $(R20_FLOW_DIR)/../config.mk
+
+# Hold the spare sites free through placement
+export PRE_GLOBAL_PLACE_TCL = $(R20_FLOW_DIR)/global_place_start.tcl
 
 # Add the spare clusters after detailed placement
 export POST_DETAIL_PLACE_TCL = $(R20_FLOW_DIR)/place_finish.tcl

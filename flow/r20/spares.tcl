@@ -3,26 +3,24 @@
 set block [ord::get_db_block]
 set repository [file normalize [file join [file dirname [info script]] .. ..]]
 
-# Write the detailed placement for the site script
-set spare_def [file join $::env(RESULTS_DIR) 3_5_spare_input.def]
-write_def $spare_def
-puts "spares: wrote $spare_def"
+source [file join [file dirname [info script]] spare_sites.tcl]
 
-# Choose the cluster sites
-# The site script reads only the rows and the placed components, and skips fill, so the placed
-# DEF serves as the routed one did in release 1.2. It runs for over a minute.
-set lefs [list $::env(TECH_LEF) $::env(SC_LEF)]
-if {[info exists ::env(ADDITIONAL_LEFS)]} {
-    lappend lefs {*}$::env(ADDITIONAL_LEFS)
+# Free the sites held since global placement
+set spare_sites [file join $repository r20 spares.tsv]
+set held [dict create]
+foreach box [spare_site_boxes $spare_sites] {
+    dict set held [lrange $box 1 end] 1
 }
-set spare_sites [file join $::env(RESULTS_DIR) spares.tsv]
-set started [clock seconds]
-if {[catch {exec python3 [file join $repository scripts spare_sites.py] --def $spare_def --lef {*}$lefs \
-        --plan [file join $repository spare spares.json] --out $spare_sites 2>@1} output]} {
-    error "spares: the site script failed\n$output"
+set freed 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $held $key]} {
+        odb::dbBlockage_destroy $blockage
+        incr freed
+    }
 }
-puts $output
-puts "spares: sites chosen in [expr {[clock seconds] - $started}] s"
+puts "spares: $freed of [dict size $held] held sites freed"
 
 # Create the clusters, their tie nets and the tied inputs
 set fields_of {cluster 5 cell 6 tie 4 load 4}
@@ -60,7 +58,7 @@ while {[gets $file line] >= 0} {
             }
             $inst setOrient [dict get $orients $orient]
             $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
+            $inst setPlacementStatus PLACED
             dict set created $name $inst
         }
         tie {
@@ -101,7 +99,38 @@ foreach name [dict keys $created] {
         lappend spares $name
     }
 }
-puts "spares: $clusters clusters, [llength $spares] spares and [llength $ties] ties in free sites"
+puts "spares: $clusters clusters, [llength $spares] spares and [llength $ties] ties"
+
+# Legalize the spares whose site a fixed cell has taken, every other cell held
+# The read capture registers are fixed beside their SRAM pins at the floorplan, and a few stand
+# where release 1.2 found free sites.
+set others {}
+foreach inst [$block getInsts] {
+    if {![dict exists $created [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend others $inst
+    }
+}
+set before [dict create]
+dict for {name inst} $created {
+    dict set before $name [$inst getLocation]
+}
+detailed_placement
+set moved 0
+dict for {name inst} $created {
+    if {[$inst getLocation] ne [dict get $before $name]} {
+        lassign [dict get $before $name] x0 y0
+        lassign [$inst getLocation] x1 y1
+        puts [format "spares: %s moved %.2f um from its release 1.2 site" $name \
+            [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]]
+        incr moved
+    }
+    $inst setPlacementStatus FIRM
+}
+foreach inst $others {
+    $inst setPlacementStatus PLACED
+}
+puts "spares: $moved spares moved off taken sites, [expr {[dict size $created] - $moved}] on release 1.2's sites"
 
 # Check that every spare input, flip-flop clocks included, sits on a tie net
 foreach name $spares {
