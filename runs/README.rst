@@ -270,3 +270,14 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      -
      -
      -
+   * - r27_release_2_0_first_layout
+     - 4bf111f
+     - release 2.0's first complete layout from RTL, clock gates on the banks
+       that hold and spares on release 1.2's sites; own full-load power
+       42.037 mW against the goal of 40.2, one transition over the limit
+     - +0.585
+     - 0
+     - +0.066
+     -
+     -
+     - 2.283 (51.7%)
