@@ -429,6 +429,30 @@ Open in release 1.4, with its best figure and cause:
 * `signoff run --release` has not been run on releases 1.1 to 1.4; its bars
   would fail on mutants.
 
+## Release 2.0 (in progress)
+
+Release 2.0 is the next base-layer build of release 1.4's function, laid out
+from synthesis to GDS by the flow alone (`make r20-layout`), with clock gates
+in the RTL on the register banks that hold (r20/rtl.patch), the spare clusters
+on release 1.2's sites and the trunk drivers facing their gates. The plan and
+its review are in doc/plan.rst and doc/design_review.rst, Release 2.0. It is
+not signed off, and no figure below is final.
+
+| figure | goal | result | source |
+|---|---|---|---|
+| standard-cell power, own analysis, full load | 40.2 mW or less | 42.037 mW, missed (release 1.4: 44.712) | r27 own idle-power check, 4bf111f |
+| setup and hold slack | +0.25 ns and 0 or more | +0.585 and +0.066 ns | r27 sign-off slack check, 4bf111f |
+| transition limit | 0.8 ns | one pin at 0.8136 ns, failed | r27 sign-off electrical check, 4bf111f |
+| idle power share | 15% or less | 3.1% | r27 own idle-power check, 4bf111f |
+| release 2.0 RTL against release 1.4's bench | all twelve runs | 16 of 16 bench items passed | sign-off bench on release 2.0's RTL (`make signoff-function-r20`), 11cae4a |
+
+Not yet run on release 2.0: the whole sign-off (its power, area, IR drop,
+DRC, LVS, function and mutants checks), the own checks of the routed layout,
+the hand-off views, and `make signoff` with six releases. The power goal is
+missed after the first complete layout: the gates took 2.48 mW from the
+flip-flops, but the clock tree grew with a tree under each gate and hold
+repair grew behind the removed multiplexers (r27).
+
 ## Using the repository
 
 | command | what it does |
