@@ -1,20 +1,21 @@
 # Release 2.0: release 1.4's function laid out again from its sources, with clock gates on the banks
 # that hold, the spare clusters and the facing trunk drivers made by the flow
 
-R20_BUILD := build/r20
-R20_SRC := $(R20_BUILD)/src
+R20_BUILD ?= build/r20
+R20_SRC = $(R20_BUILD)/src
 R20_PATCHES := r20/rtl.patch
 R20_RTL_FILES = $(addprefix $(R20_SRC)/,$(RTL_FILES))
 R20_OUT ?= build/colobus_spg_2
 R20_SIGNOFF := signoff/colobus_spg_2.toml
-R20_FLOW_BUILD := $(R20_BUILD)/flow
-R20_RESULTS := $(abspath $(R20_FLOW_BUILD))/orfs/results/ihp-sg13g2/colobus_spg/$(VARIANT)
-R20_LOGS := $(abspath $(R20_FLOW_BUILD))/orfs/logs/ihp-sg13g2/colobus_spg/$(VARIANT)
-R20_REPORTS := $(abspath $(R20_FLOW_BUILD))/orfs/reports/ihp-sg13g2/colobus_spg/$(VARIANT)
+R20_FLOW_CONFIG ?= $(abspath flow/r20/config.mk)
+R20_FLOW_BUILD = $(R20_BUILD)/flow
+R20_RESULTS = $(abspath $(R20_FLOW_BUILD))/orfs/results/ihp-sg13g2/colobus_spg/$(VARIANT)
+R20_LOGS = $(abspath $(R20_FLOW_BUILD))/orfs/logs/ihp-sg13g2/colobus_spg/$(VARIANT)
+R20_REPORTS = $(abspath $(R20_FLOW_BUILD))/orfs/reports/ihp-sg13g2/colobus_spg/$(VARIANT)
 
 # Stage scripts of release 2.0, for the stamps that redo a stage when its scripts change
 R20_STAGE_SCRIPTS := \
-    2_1_floorplan.odb:config.mk,r20/config.mk,core_size.tcl,floorplan.tcl,colobus_spg.pins,scan_replace.tcl,regions.tcl,make_tracks.tcl,fastroute.tcl \
+    2_1_floorplan.odb:config.mk,r20/config.mk,core_size.tcl,r20/core_size.tcl,floorplan.tcl,colobus_spg.pins,scan_replace.tcl,regions.tcl,make_tracks.tcl,fastroute.tcl \
     2_3_floorplan_tapcell.odb:tapcell.tcl \
     2_4_floorplan_pdn.odb:pdn.tcl \
     3_3_place_gp.odb:global_place_start.tcl,r20/global_place_start.tcl,r20/spare_sites.tcl,../r20/spares.tsv,global_place_finish.tcl,scan_stitch.tcl,scan_procs.tcl,fanout_tree.tcl,reset_tree.tcl \
@@ -24,7 +25,7 @@ R20_STAGE_SCRIPTS := \
     5_2_route.odb:route_repair.tcl
 
 R20_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(R20_FLOW_BUILD) RTL_FILES="$(R20_RTL_FILES)" \
-    FLOW_CONFIG=$(abspath flow/r20/config.mk) STAGE_SCRIPTS="$(R20_STAGE_SCRIPTS)" DESIGN_OUT=$(R20_OUT) \
+    FLOW_CONFIG=$(R20_FLOW_CONFIG) STAGE_SCRIPTS="$(R20_STAGE_SCRIPTS)" DESIGN_OUT=$(R20_OUT) \
     SIGNOFF_CONFIG=$(R20_SIGNOFF)
 
 .PHONY: r20-src r20-synth r20-place r20-ci r20-cts r20-grt r20-layout r20-signoff r20-early r20-equiv
@@ -127,7 +128,7 @@ r20-handoff: r20-layout
 	@$(MAKE) --no-print-directory view-check-selftest DESIGN_OUT=$(R20_OUT)
 
 # Read the full-load and idle power of the design after the tree, before routing
-R20_CTS_DEF := $(abspath $(R20_FLOW_BUILD))/cts.def
+R20_CTS_DEF = $(abspath $(R20_FLOW_BUILD))/cts.def
 
 .PHONY: r20-cts-power
 r20-cts-power: r20-cts

@@ -4,6 +4,9 @@ R20_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(R20_FLOW_DIR)/../config.mk
 
+# Keep release 1.4's outline
+export PRE_FLOORPLAN_TCL = $(R20_FLOW_DIR)/core_size.tcl
+
 # Hold the spare sites free through placement
 export PRE_GLOBAL_PLACE_TCL = $(R20_FLOW_DIR)/global_place_start.tcl
 
