@@ -39,13 +39,13 @@ gds layout: flow-layout
 # Build release 1.0 from RTL, releases 1.1 to 1.4 from the routed databases before them and release
 # 2.0 from its own sources, then judge the six layouts. The six sign-offs run in the background,
 # SIGNOFF_PARALLEL at a time on SIGNOFF_THREADS threads each, while the project's own checks run on
-# the six layouts one after the other. Every step runs to the end, the own checks that failed are
+# the six layouts one after the other; release 2.0's sign-off starts first. Every step runs to the end, the own checks that failed are
 # listed last, and any failure fails the target.
 OWN_FAILED ?= build/own_failed.txt
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_THREADS ?= 4
-SIGNOFF_CONFIGS = signoff/colobus_spg.toml signoff/colobus_spg_sat.toml $(SPARE_SIGNOFF) $(TRUNK_SIGNOFF) \
-    $(FIX_SIGNOFF) $(R20_SIGNOFF)
+SIGNOFF_CONFIGS = $(R20_SIGNOFF) signoff/colobus_spg.toml signoff/colobus_spg_sat.toml $(SPARE_SIGNOFF) \
+    $(TRUNK_SIGNOFF) $(FIX_SIGNOFF)
 
 signoff: flow-layout eco-layout spare-layout trunk-layout fix-layout r20-layout
 	@mkdir -p $(dir $(OWN_FAILED)) build/signoff && rm -f $(OWN_FAILED) && touch $(OWN_FAILED); \
@@ -275,4 +275,4 @@ signoff-function-discards: fix-src
 	signoff run $(FIX_SIGNOFF) --only lock,design -j 6 --out build/signoff/function_discards
 
 # Run every CI check
-ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare signoff-function-trunk fix-model-check signoff-function-discards eco-activity-check fix-activity-check activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early
+ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare signoff-function-trunk fix-model-check signoff-function-discards eco-activity-check fix-activity-check activity-check activity-check-selftest ci-flow equiv layout-targets layout-targets-selftest signoff-early ci-r20

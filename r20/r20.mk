@@ -136,3 +136,11 @@ r20-cts-power: r20-cts
 	    -log $(R20_LOGS)/4_cts_def.log $(abspath scripts/database_def.tcl) > /dev/null
 	@$(MAKE) --no-print-directory idle-power CHECKS_DEF=$(R20_CTS_DEF) CHECKS_BUILD=$(R20_BUILD)/checks_cts \
 	    IDLE_POWER_DESIGN=fix/design.json
+
+# Continuous integration of release 2.0: lock and design of its configuration, its flow through
+# placement, the placed netlist proved against its RTL, and the early sign-off of the placed design
+.PHONY: ci-r20
+ci-r20: r20-src
+	signoff run $(R20_SIGNOFF) --only lock,design -j 6 --out build/signoff/lock_r20
+	@$(MAKE) --no-print-directory r20-equiv
+	@$(MAKE) --no-print-directory r20-early
