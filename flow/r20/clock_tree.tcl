@@ -6,6 +6,33 @@ set trunk_dir [file normalize [file join [file dirname [info script]] ..]]
 source [file join $trunk_dir clock_tree.tcl]
 source [file join $trunk_dir clock_pairs.tcl]
 
+# Stand the root buffer's output under the root-level gates' clock inputs
+# The base script centres the root on the clk pin, 8 to 9 um east of the column of gate clock
+# inputs that the root trunk climbs to. The router then joined the output to the trunk by a
+# 9.08 um Metal3 jog, over the 7.5 um pin reach (run r29). The root keeps its row and slides west
+# until the left end of its output pin lies under the mean of the gates' clock inputs.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set root [$block findInst clock_root]
+set clock_inputs {}
+foreach unit {loader transform bin lanes_west lanes_east output} {
+    set box [[[$block findInst u_cg_$unit.u_cell] findITerm CLK] getBBox]
+    lappend clock_inputs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+}
+set target [expr {([tcl::mathop::+ {*}$clock_inputs]) / [llength $clock_inputs]}]
+set output_left [expr {[[[$root findITerm X] getBBox] xMin] - [[$root getBBox] xMin]}]
+set site_width [[[$root getMaster] getSite] getWidth]
+set core [$block getCoreArea]
+set root_x [expr {[$core xMin] + round(($target - $output_left - [$core xMin]) / double($site_width)) * $site_width}]
+set root_from [[$root getBBox] xMin]
+$root setPlacementStatus PLACED
+$root setLocation $root_x [[$root getBBox] yMin]
+$root setPlacementStatus FIRM
+detailed_placement
+puts [format "clock_tree: root buffer from %.2f to %.2f um, output from %.2f um, gate clock inputs at %.2f um" \
+    [expr {$root_from / double($dbu)}] [expr {$root_x / double($dbu)}] \
+    [expr {[[[$root findITerm X] getBBox] xMin] / double($dbu)}] [expr {$target / double($dbu)}]]
+
 # Turn each driver to face its gate and slide the gate up to it
 # The trunk script has legalized by now, so a gate slides only over empty sites and stops against
 # the first cell in its way. The cells are freed for the move, since odb will not move a FIRM one.

@@ -24,6 +24,7 @@ puts "spares: $freed of [dict size $held] held sites freed"
 
 # Create the clusters, their tie nets and the tied inputs
 set fields_of {cluster 5 cell 6 tie 4 load 4}
+set moves [spare_moves]
 set orients {N R0 FS MX}
 set clusters 0
 set created [dict create]
@@ -48,6 +49,7 @@ while {[gets $file line] >= 0} {
                     || ![dict exists $orients $orient]} {
                 error "spares: cannot read '$line'"
             }
+            lassign [spare_moved_site $moves $name $x $y] x y
             set master [[ord::get_db] findMaster $master_name]
             if {$master eq "NULL"} {
                 error "spares: no cell $master_name in the libraries"
