@@ -42,8 +42,29 @@ foreach query $::unmatched {
 estimate_parasitics -placement
 check_setup -verbose > $reports/3_place_check_setup_$mode.rpt
 set in [open $reports/3_place_check_setup_$mode.rpt]
-set gaps [string trim [read $in]]
+set report [string trim [read $in]]
 close $in
+# Spare flip-flops (spare_c*, release 2.0 places them with the design) have their clocks tied on
+# purpose: their pins are taken out of the report, and a warning left with no pin goes too.
+set gaps {}
+set warning {}
+set items {}
+set spare_pins 0
+foreach line [concat [split $report \n] [list "Warning: end"]] {
+    if {[regexp {^\S} $line]} {
+        if {$warning ne "" && ([llength $items] || !$spare_pins)} {
+            lappend gaps $warning {*}$items
+        }
+        set warning $line
+        set items {}
+        set spare_pins 0
+    } elseif {[regexp {^\s+spare_c\d+_} $line]} {
+        incr spare_pins
+    } elseif {[string trim $line] ne ""} {
+        lappend items $line
+    }
+}
+set gaps [join $gaps \n]
 if {$gaps ne ""} {
     lappend failures "$mode: check_setup reports gaps, see 3_place_check_setup_$mode.rpt"
     puts $gaps
@@ -247,7 +268,8 @@ if {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT)} {
     }
     set flops 0
     foreach inst [$block getInsts] {
-        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        # Spare flip-flops stand apart from the chains on tied nets (release 2.0)
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_c* [$inst getName]]} {
             incr flops
         }
     }

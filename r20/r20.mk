@@ -18,15 +18,16 @@ R20_STAGE_SCRIPTS := \
     2_1_floorplan.odb:config.mk,r20/config.mk,core_size.tcl,r20/core_size.tcl,floorplan.tcl,colobus_spg.pins,scan_replace.tcl,regions.tcl,make_tracks.tcl,fastroute.tcl \
     2_3_floorplan_tapcell.odb:tapcell.tcl \
     2_4_floorplan_pdn.odb:pdn.tcl \
-    3_3_place_gp.odb:global_place_start.tcl,r20/global_place_start.tcl,r20/spare_sites.tcl,../r20/spares.tsv,global_place_finish.tcl,scan_stitch.tcl,scan_procs.tcl,fanout_tree.tcl,reset_tree.tcl \
-    3_5_place_dp.odb:place_finish.tcl,r20/place_finish.tcl,r20/spares.tcl,r20/spare_sites.tcl,../r20/spares.tsv \
+    3_3_place_gp.odb:global_place_start.tcl,r20/global_place_start.tcl,r20/spare_sites.tcl,../r20/spares.tsv,../r20/spare_moves.tsv,global_place_finish.tcl,scan_stitch.tcl,scan_procs.tcl,fanout_tree.tcl,reset_tree.tcl \
+    3_5_place_dp.odb:place_finish.tcl,r20/place_finish.tcl,r20/spares.tcl,r20/spare_sites.tcl,../r20/spares.tsv,../r20/spare_moves.tsv \
     4_1_cts.odb:clock_tree.tcl,clock_pairs.tcl,r20/clock_tree.tcl,clock_repair.tcl \
     5_1_grt.odb:route_setup.tcl \
     5_2_route.odb:route_repair.tcl
 
+# Release 1.4's outline holds release 2.0's smaller netlist at 50.3% utilization at the start
 R20_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(R20_FLOW_BUILD) RTL_FILES="$(R20_RTL_FILES)" \
     FLOW_CONFIG=$(R20_FLOW_CONFIG) STAGE_SCRIPTS="$(R20_STAGE_SCRIPTS)" DESIGN_OUT=$(R20_OUT) \
-    SIGNOFF_CONFIG=$(R20_SIGNOFF)
+    SIGNOFF_CONFIG=$(R20_SIGNOFF) LAYOUT_TARGET_UTILIZATION=0.503
 
 .PHONY: r20-src r20-synth r20-place r20-ci r20-cts r20-grt r20-layout r20-signoff r20-early r20-equiv
 .PHONY: r20-own-routed r20-handoff r20-census r20-power-roles signoff-function-r20
@@ -93,16 +94,21 @@ r20-power-roles:
 	    --netlist $(R20_OUT)/final.v --top 12
 
 # The project's own checks on the release 2.0 layout
-# The spare report compares the layout with itself, since release 2.0 has no earlier layout.
+# The spare report compares the layout with a copy of itself without the spares, since release 2.0
+# places its spares inside the flow and has no earlier layout without them.
+R20_SPARE_BASE = $(R20_BUILD)/spare_base.def
 
-r20-own-routed: r20-layout
+$(R20_SPARE_BASE): $(R20_OUT)/final.def scripts/strip_spares.py
+	python3 scripts/strip_spares.py $< $@
+
+r20-own-routed: r20-layout $(R20_SPARE_BASE)
 	@status=0; \
 	for target in clock-report trunk-report trunk-report-selftest; do \
 	    $(MAKE) --no-print-directory $$target DESIGN_OUT=$(R20_OUT) TRUNK_HOP_SELFTEST=u_cg_bin.gclk \
 	        || { echo "r20-own-routed: $$target FAILED"; echo "release 2.0: $$target" >> $(OWN_FAILED); status=1; }; \
 	done; \
 	for target in spare-report spare-report-selftest; do \
-	    $(MAKE) --no-print-directory $$target SPARE_OUT=$(R20_OUT) SPARE_BASE=$(R20_OUT)/final.def \
+	    $(MAKE) --no-print-directory $$target SPARE_OUT=$(R20_OUT) SPARE_BASE=$(R20_SPARE_BASE) \
 	        || { echo "r20-own-routed: $$target FAILED"; echo "release 2.0: $$target" >> $(OWN_FAILED); status=1; }; \
 	done; \
 	$(R20_FLOW) layout-targets layout-targets-selftest \
@@ -118,9 +124,9 @@ r20-own-routed: r20-layout
 	exit $$status
 
 # Hand-off views of the release 2.0 layout, and their check
-r20-handoff: r20-layout
+r20-handoff: r20-layout $(R20_SPARE_BASE)
 	@$(MAKE) --no-print-directory handoff DESIGN_OUT=$(R20_OUT) IDLE_POWER_DESIGN=fix/design.json
-	@$(MAKE) --no-print-directory spare-report SPARE_OUT=$(R20_OUT) SPARE_BASE=$(R20_OUT)/final.def
+	@$(MAKE) --no-print-directory spare-report SPARE_OUT=$(R20_OUT) SPARE_BASE=$(R20_SPARE_BASE)
 	@cp $(R20_OUT)/reports/spare_table.rst $(R20_OUT)/handoff/colobus_spg_spares.rst
 	@cp $(R20_OUT)/reports/spare_clusters.csv $(R20_OUT)/handoff/colobus_spg_spare_clusters.csv
 	@cd $(R20_OUT)/handoff && sha256sum colobus_spg* > SHA256SUMS && echo "r20-handoff: spare table added to the views"
@@ -144,3 +150,11 @@ ci-r20: r20-src
 	signoff run $(R20_SIGNOFF) --only lock,design -j 6 --out build/signoff/lock_r20
 	@$(MAKE) --no-print-directory r20-equiv
 	@$(MAKE) --no-print-directory r20-early
+
+# Draw the routed release 2.0 layout with its spare clusters and clock trunks
+.PHONY: r20-picture
+r20-picture: doc/layout_2.png
+
+doc/layout_2.png: $(R20_OUT)/final.def scripts/layout_picture.py
+	klayout -zz -rd def_file=$(R20_OUT)/final.def -rd lefs="$(SYNTH_LEFS)" -rd png=$@ \
+	    -rd image_width=560 -r scripts/layout_picture.py

@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG ?= signoff/colobus_spg.toml
 SIGNOFF_EARLY_OUT ?= $(FLOW_BUILD)/signoff_early
 CHECK_THREADS ?= 4
-LAYOUT_TARGET_ARGS = --floorplan $(FLOORPLAN_DEF) --lef $(SYNTH_LEFS) --flow flow
+LAYOUT_TARGET_UTILIZATION ?= 0.52
+LAYOUT_TARGET_ARGS = --floorplan $(FLOORPLAN_DEF) --lef $(SYNTH_LEFS) --flow flow --utilization $(LAYOUT_TARGET_UTILIZATION)
 
 .PHONY: layout-targets layout-targets-selftest signoff-early
 

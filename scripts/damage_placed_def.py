@@ -82,10 +82,22 @@ def cut_chain(text):
     return text[:start] + nets + text[end:], f"chain {CUT_CHAIN} breaks after"
 
 
+def spare_on_chain(text):
+    # Give a chained scan flip-flop a spare's name, as if a spare flip-flop had joined the chain
+    start, end = section(text, "NETS")
+    link = re.search(r"\( (\S+) SCD \)", text[start:end])
+    if not link:
+        raise SystemExit("damage_placed_def: no scan flip-flop with a linked scan input")
+    flop = link.group(1)
+    damaged = re.sub(rf"(?<=[ (]){re.escape(flop)}(?= )", "spare_c99_dff0", text)
+    return damaged, "spare flip-flops on the chains"
+
+
 DAMAGES = [
     ("macro_r180", turn_macro),
     ("resp_pin_north", move_pin),
     ("chain_cut", cut_chain),
+    ("spare_on_chain", spare_on_chain),
 ]
 
 
@@ -96,6 +108,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--utilization", default=None)
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -110,7 +123,9 @@ def main():
 
         # Run the layout targets on the damaged copy
         result = subprocess.run([sys.executable, str(CHECKER), str(path), "--floorplan", args.floorplan,
-                                 "--lef", *args.lef, "--flow", args.flow], capture_output=True, text=True)
+                                 "--lef", *args.lef, "--flow", args.flow]
+                                + (["--utilization", args.utilization] if args.utilization else []),
+                                capture_output=True, text=True)
         found = [line for line in result.stdout.splitlines() if line.startswith("layout_targets: FAIL") and expected in line]
         if result.returncode == 1 and found:
             print(f"damage_placed_def: {name}: caught, {found[0].removeprefix('layout_targets: ')}")

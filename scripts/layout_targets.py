@@ -288,7 +288,7 @@ def read_make_setting(path, name):
     return None
 
 
-def check_utilization(floorplan, macros, core_script):
+def check_utilization(floorplan, macros, core_script, target=UTILIZATION):
     core = row_box(floorplan)
     dbu = floorplan["dbu"]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
@@ -303,8 +303,8 @@ def check_utilization(floorplan, macros, core_script):
     utilization = cell_area / (core_area - macro_area)
     print(f"layout_targets: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2")
     print(f"layout_targets: utilization {100 * utilization:.1f}% at the start of placement")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"utilization {100 * utilization:.1f}% is not {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+        fail(f"utilization {100 * utilization:.1f}% is not {100 * target:.1f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
     setting = None
     for line in open(core_script):
         match = re.match(r"\s*set\s+utilization\s+([\d.]+)", line)
@@ -499,6 +499,9 @@ def check_chains(design, macros, chains):
     pins_of = connections_by_net(design)
     port_nets = {pin: entry["net"] for pin, entry in design["pins"].items()}
     scan_flops = {name for name, entry in design["components"].items() if entry["master"].startswith("sg13g2_sdf")}
+    # Spare flip-flops (release 2.0 places them with the design) stay off the chains on tied nets
+    spare_flops = {name for name in scan_flops if re.match(r"spare_c\d+_", name)}
+    scan_flops -= spare_flops
     seen = defaultdict(list)
     lengths = []
     for chain in range(chains):
@@ -553,6 +556,11 @@ def check_chains(design, macros, chains):
     twice = [flop for flop, on in seen.items() if len(on) > 1]
     if twice:
         fail(f"{len(twice)} flip-flops on several chains, first {twice[0]}")
+    chained_spares = sorted(spare_flops & set(seen))
+    if chained_spares:
+        fail(f"{len(chained_spares)} spare flip-flops on the chains, first {chained_spares[0]}")
+    elif spare_flops:
+        print(f"layout_targets: {len(spare_flops)} spare flip-flops off the chains")
     unchained = sorted(scan_flops - set(seen))
     if unchained:
         fail(f"{len(unchained)} of {len(scan_flops)} scan flip-flops on no chain, first {unchained[0]}")
@@ -617,6 +625,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--flow", default="flow", help="folder of the layout settings")
     parser.add_argument("--chains", type=int, default=9)
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="starting utilization aimed at (release 2.0 keeps release 1.4's outline)")
     args = parser.parse_args()
 
     # Read the views and the settings
@@ -638,7 +648,7 @@ def main():
         return 1
 
     print("layout_targets: utilization")
-    check_utilization(floorplan, macros, f"{args.flow}/core_size.tcl")
+    check_utilization(floorplan, macros, f"{args.flow}/core_size.tcl", args.utilization)
     print("layout_targets: keep-outs")
     check_keepouts(placed, macros, halo)
     print("layout_targets: pin sides")
