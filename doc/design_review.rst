@@ -530,5 +530,8 @@ errors and mode changes. The findings and what answers each:
        now also opens the 30 inner gates, and must still fail over the
        limit.
      - low
-     - None needed.
+     - Held open, the inner gates load their banks on every edge and change
+       the function, so the workload run failed before any power was read
+       (r29). The self-test holds the six root-level gates open, as in
+       releases 1.0 to 1.4, and the inner gates keep their enables.
      - The idle-power self-test on the release 2.0 layout.

@@ -69,13 +69,22 @@ def bench_lines(path):
 
 
 def open_gates(path):
-    # Tie the enable of every clock gate high, for the self-test
+    # Tie the enable of every root-level clock gate (u_cg_UNIT.u_cell) high, for the self-test
+    # Release 2.0 also gates register banks inside the units; held open, those would load on every
+    # edge and change the function, so the workload run would fail before any power is read.
     with open(path) as stream:
         text = stream.read()
-    pattern = re.compile(rf"(^\s*{CLOCK_GATE}\s+\S+\s*\([^;]*?\.GATE\()\s*[^()]*?\s*(\))", re.M | re.S)
-    text, count = pattern.subn(r"\g<1>1'b1\g<2>", text)
+    pattern = re.compile(rf"(^\s*{CLOCK_GATE}\s+(\S+)\s*\([^;]*?\.GATE\()\s*[^()]*?\s*(\))", re.M | re.S)
+
+    def root_level(match):
+        if re.fullmatch(r"\\?u_cg_[a-z_]+\.u_cell", match.group(2)):
+            return f"{match.group(1)}1'b1{match.group(3)}"
+        return match.group(0)
+
+    count = len([match for match in pattern.finditer(text) if re.fullmatch(r"\\?u_cg_[a-z_]+\.u_cell", match.group(2))])
+    text = pattern.sub(root_level, text)
     if count == 0:
-        raise ValueError(f"{path} has no {CLOCK_GATE} with a GATE pin")
+        raise ValueError(f"{path} has no root-level {CLOCK_GATE} with a GATE pin")
     with open(path, "w") as stream:
         stream.write(text)
     return count
@@ -143,7 +152,7 @@ def main():
     if args.open_gates:
         simulated = os.path.join(work, "colobus_spg_open.v")
         shutil.copy(netlist, simulated)
-        say(f"self-test: {open_gates(simulated)} clock gates held open in the simulated netlist")
+        say(f"self-test: {open_gates(simulated)} root-level clock gates held open in the simulated netlist")
 
     # Run the workload once to find the windows
     files = args.sram_models + [simulated] + bench["files"]
