@@ -274,10 +274,22 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 4bf111f
      - release 2.0's first complete layout from RTL, clock gates on the banks
        that hold and spares on release 1.2's sites; own full-load power
-       42.037 mW against the goal of 40.2, one transition over the limit
+       42.037 mW against the goal of 40.2, one transition over the limit;
+       its outline was not release 1.4's (found in r28)
      - +0.585
      - 0
      - +0.066
      -
-     -
-     - 2.283 (51.7%)
+     - 4 (TopVia1)
+     - 2.249 (51.8%)
+   * - r28_release_2_0_tree_and_margin
+     - 01c8da6
+     - release 2.0 on release 1.4's outline; tree cells 300 um apart, no
+       setup kept at repair; own full-load power 40.616 mW, sign-off
+       standard-cell power 44.584 mW
+     - +0.552
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 2.283 (50.3%)

@@ -98,3 +98,9 @@ cells, most on the paths that the removed hold multiplexers used to delay
 Not run on this layout: the whole sign-off (power, IR drop, DRC, LVS,
 function, mutants), the own clock, trunk, spare, scan-shift, equivalence and
 reset checks, and the hand-off views. Release 2.0 is not finished.
+
+Found later (r28): this layout was not on release 1.4's outline. The base
+core sizing read release 2.0's smaller netlist and gave a die of
+1723.68 x 1364.58 um, and the router left four TopVia1 shorts where the top
+grid stripe met the top row's rail. Neither the frozen nor the drc check was
+among those run here. The figures above are of that layout.
