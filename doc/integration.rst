@@ -223,7 +223,34 @@ build/colobus_spg_spare/handoff, build/colobus_spg_trunk/handoff and
 build/colobus_spg_fix/handoff, and the views of releases 1.2 to 1.4 add the
 spare files (see Spare cells and metal-only fixes).
 
-Release 1.4 is the one to integrate. It has release 1.3's base layers:
+Two releases are in use. Release 2.0 is the release for the chip's next
+base-layer tape-out: every mask is new, and it has release 1.4's function,
+pins, pin order and outline (the sign-off's frozen check holds these against
+release 1.4's routed design), so the abstract's outline and pins and the
+pin table are release 1.4's. ``make r20-handoff`` writes its views into
+build/colobus_spg_2/handoff with the same files as release 1.4's and the
+spare files. What the chip sees change (run r29):
+
+* Power: 73.633 mW at full load by the sign-off's analysis (release 1.4:
+  78.555 mW), of which the ten macros take 28.644 mW, as before; the own
+  analysis gives the standard cells 41.029 mW (44.712 mW) and idle 3.1% of
+  that.
+* Clock: insertion at the slow corner 1.772 ns (release 1.4: 2.212 ns) and
+  skew 0.415 ns (0.518 ns), from the own clock report. The timing views'
+  clock-to-output arcs move with the insertion, so release 2.0's views must
+  not be mixed with release 1.4's netlist or SPEF, nor the reverse.
+* Views: the view check compares three copies with flat timing within
+  1.02 ps at slow, 0.90 ps at typical and 0.77 ps at fast (limit 5 ps).
+  Setup slack inside the block is +0.519 ns at the slow corner aged and hold
+  slack +0.061 ns at the fast corner.
+* Scan: the same nine chains on the same ports; the order of flip-flops
+  along each chain is release 2.0's own (colobus_spg_scan_order.csv), so a
+  pattern set must come from release 2.0's netlist.
+* Spares: 59 clusters, 826 spares, all unused, in the spare files; four
+  clusters stand away from release 1.2's sites (r20/spare_moves.tsv).
+
+Release 1.4 stays the release of the current tape-out and of its metal-only
+fixes. It has release 1.3's base layers:
 every cell and fill cell, the abstract, pins, pin order, scan chains and
 clock tree are release 1.3's, and the sign-off's frozen check holds them.
 Only the metal and via layers of the routing differ. A layer-by-layer

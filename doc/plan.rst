@@ -1476,3 +1476,14 @@ floorplan, placement with scan, the spares, the clock tree with the driver
 pairs, routing with the flow's repair, fill and GDS. Release 2.0's settings
 and hooks live in flow/r20 and are chosen by the build's own configuration,
 so releases 1.0 to 1.4 keep theirs.
+
+What the runs changed. The section above was written before the first
+layout run and stands as written. The runs then changed three settings,
+each with its record: the wider skew bound and the setup margin kept at
+repair cost power without moving the routed slack and were dropped, and the
+tree's cells were spaced 300 um apart (r27, r28); the spare rule of release
+1.2 found no room on release 2.0's placement, so the spares stand on
+release 1.2's sites, four clusters moved where release 2.0's dense zones lie
+(r27, r29, r20/spare_moves.tsv); and release 1.4's outline is held by
+flow/r20/core_size.tcl, which the base sizing from the smaller netlist had
+missed (r28). The own power goal is missed at 41.029 mW (signoff/pending).
