@@ -293,3 +293,15 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (50.3%)
+   * - r29_release_2_0
+     - 40041dc, 29e7894
+     - release 2.0 as built: root buffer under the gates' clock inputs and
+       four spare clusters moved, so the own trunk and spare reports pass;
+       sign-off OPEN on mutants alone with its record; every own check and
+       the hand-off views passing; own full-load power 41.029 mW
+     - +0.519
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 2.283 (50.3%)
