@@ -305,3 +305,16 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (50.3%)
+   * - r30_make_signoff_six
+     - 29e7894
+     - clean make signoff of the six releases (138 min): releases 1.0 to
+       1.4 byte for byte and as in r25, release 2.0 as in r29, each
+       sign-off open on mutants alone, own checks failing only on the
+       trunk report of releases 1.0 to 1.2; CI trials 20 min 17 s and,
+       without release 1.0's placement flow, 15 min 55 s
+     - +0.519
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 2.283 (50.3%)

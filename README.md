@@ -10,6 +10,132 @@ at a 120 MHz main clock, closed to the long-life grade (aging derates,
 0.8 ns data and 0.4 ns clock transition limits, double-width clock trunks).
 The chip carries three copies, one per carrier.
 
+Two releases are in use. Release 2.0 is the release for the chip's next
+base-layer tape-out: release 1.4's function, pins, pin order and outline,
+laid out again from its sources with clock gates on the register banks that
+hold, and 8% less standard-cell power by the own analysis (10% by the
+sign-off's). Release 1.4 stays the
+release of the current tape-out and of its metal-only fixes
+(doc/integration.rst, Hand-off views).
+
+![routed release 2.0 layout: SRAM macros dark grey, lane array blue, transform orange, loader and raw store green, bin buffer purple, output stage cyan, control and ring red, clock trunks black, spare clusters yellow](doc/layout_2.png)
+
+The routed release 2.0 layout (run r29, drawn by `make r20-picture` with
+scripts/layout_picture.py): SRAM macros in dark grey, and the standard-cell
+area coloured by the unit that owns most of the registers in each 15 um
+tile (lane array blue, transform orange, loader and raw store green, bin
+buffer purple, output stage cyan, control and ring red). The clock trunks,
+in black, run from the root at the south pins up the central channel to the
+root-level clock gates in the middle of the lane band and out to each unit.
+The yellow squares mark the 59 spare cell clusters.
+
+**Release 2.0 is not signed off.** Its whole sign-off (`signoff run
+signoff/colobus_spg_2.toml`, run r29 on the layout of commit 40041dc, which
+commit 29e7894 records) ends SIGNOFF OPEN with one class open, mutants,
+whose draw and survivors are release 1.4's since release 2.0 is judged with
+release 1.4's design file (the row in signoff/pending starts with "tool:");
+29 checks pass. Every own check on the release 2.0 layout passes. One goal
+of the plan is missed after three attempts and stays in signoff/pending:
+the own full-load standard-cell power, 41.029 mW against 40.2 mW. A clean `make signoff` of the six releases at commit 29e7894 (run r30,
+138 minutes) built releases 1.0 to 1.4 byte for byte as in r25 and release
+2.0 as in r29; each sign-off ended open on mutants alone (release 2.0 with
+30 checks passed, its record check included), and of the own checks only
+the trunk report of releases 1.0 to 1.2 failed, as before.
+The sign-off itself (the `signoff` command) is the project's sign-off; only
+its SIGNOFF PASS signs a release off.
+
+The table gives release 2.0's targets and figures, with release 1.4's
+beside them (runs r24 and r25). Sign-off figures are at the corners that
+the locked limits name: setup at slow_1p08V_125C aged, hold at
+fast_1p32V_m40C, power at typ_1p20V_25C on the workload run.
+
+| target | goal or limit | release 2.0 | release 1.4 | run, commit |
+|---|---|---|---|---|
+| standard-cell power, own analysis, full load | 40.2 mW or less (a goal of the plan) | 41.029 mW, missed (signoff/pending) | 44.712 mW | r29 own idle-power check, 40041dc; attempts r27, r28 |
+| standard-cell power, sign-off (power_mw less macro_power_mw) | 45.4 mW or less | 44.988 mW (power_mw 73.633, macros 28.644) | 49.911 mW (78.555) | r29 sign-off, 40041dc |
+| cell area | 667,718 um2 or less | 650,220 um2 | 667,717 um2 | r29 sign-off, 40041dc |
+| outline, pins, pin order | release 1.4's | kept, frozen check 3 of 3 (1735.20 x 1375.92 um) | | r29 sign-off, 40041dc |
+| routed setup slack, slow corner aged | +0.25 ns or more (margin for metal-only fixes) | +0.519 ns | +0.582 ns | r29 sign-off, 40041dc |
+| routed hold slack, fast corner | 0 or more | +0.061 ns | +0.059 ns | r29 sign-off, 40041dc |
+| data and clock transition, slow corner | 0.8 ns, 0.4 ns | met (electrical, 19 of 19 items) | met | r29 sign-off, 40041dc |
+| clock insertion and skew, slow corner | 3.0 ns and 0.6 ns or less | 1.772 ns, 0.415 ns | 2.212 ns, 0.518 ns | r29 own clock report, 40041dc; r25 |
+| clock trunks | Metal4 and Metal5, double width and spacing beyond 7.5 um of a pin | passing, longest taper 3.30 um | passing | r29 own trunk report, 40041dc |
+| static IR drop, worst rail | 2.5% or less | 0.35% (VSS), 0.23% (VDD) | 0.42% | r29 sign-off, 40041dc |
+| idle standard-cell power | 15% of full load or less | 3.1% (1.290 mW against 41.029 mW) | 3.2% | r29 own idle-power check, 40041dc |
+| cells without fill: synthesized, timing repair, clock tree, hold, all | about 31,000 at synthesis | 29,787, 5,465, 1,028, 1,367; 41,628 with 1,121 spares and ties | 31,833, 5,322, 1,215, 1,719; 42,757 and 1,121 spares | r29 own census, 40041dc; r25 |
+| spares | release 1.2's 59 clusters, reach 150 um, 100 um in dense zones | 59 clusters, 826 spares and 295 ties, all unused; reach 148.6 um, 97.4 um in the dense zones (4 clusters moved, r20/spare_moves.tsv) | as release 1.2 | r29 own spare report, 40041dc |
+| DRC, LVS, antennas | clean | clean (DRC without density, SRAMs black boxes) | clean | r29 sign-off, 40041dc |
+| function | release 1.4's bench and equivalence | 16 of 16 bench items on release 2.0's RTL; routed netlist equal to release 1.4's RTL (sign-off, scan_en and test_mode low) and to release 2.0's RTL (own proof) | | 11cae4a; r29 sign-off and own proof, 40041dc |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open, signoff/pending), as release 1.4 | 23 of 30 | r29 sign-off, 40041dc |
+| hand-off views against flat timing | within 5 ps | 1.02 ps slow, 0.90 ps typical, 0.77 ps fast | 2.94, 2.10, 1.58 ps | r29 view check, 40041dc |
+
+## Release 2.0
+
+Release 2.0 lays release 1.4's function out again from its sources, for the
+chip's next base-layer tape-out, in which every mask is new (doc/plan.rst,
+Release 2.0; review findings E1 to E10 in doc/design_review.rst). What
+changes:
+
+* RTL: r20/rtl.patch on release 1.4's sources puts 30 clock gates of the
+  existing kind (sg13g2_slgcp_1, test enable on test_mode) on the register
+  banks that hold for almost every clock: the loader's twelve words, each
+  lane's hold and walker registers, and the drain's scaled and entry
+  registers. The gated registers take exactly the values they took before;
+  release 1.4's locked bench passes on the patched RTL (`make
+  signoff-function-r20`), and the sign-off proves the routed netlist equal
+  to release 1.4's RTL.
+* Layout: `make r20-layout` runs the flow with flow/r20/config.mk from
+  synthesis to GDS: release 1.4's outline and pins, the spare clusters on
+  release 1.2's sites (held free from global placement and filled after
+  detailed placement, four clusters moved where release 2.0's dense zones
+  lie), the root buffer and the seven trunk drivers facing their gates, the
+  tree's cells 300 um apart, and no setup kept in hand at repair since the
+  sign-off's goal of 0.25 ns keeps the margin for later fixes (r27 to r29).
+  Releases 1.0 to 1.4 keep their settings and build as before.
+
+The own full-load standard-cell power is 41.029 mW, 3.68 mW (8.2%) below
+release 1.4, against a goal of 40.2 mW: the clock gates took 2.53 mW from
+the flip-flops, the gated leaves and the spaced tree 1.26 mW from the clock
+network, and the combinational cells stayed at release 1.4's level (17.254
+against 17.148 mW). The sign-off's figure, which counts the
+scan flip-flops' clock pins about twice, is 44.988 mW, 4.92 mW below release
+1.4 and within its limit. What limits the own figure is in signoff/pending
+and r28: the bin buffer's 320-bit row to every lane (about 3.5 mW of repair
+buffers on wires that the floorplan sets), the clock tree's leaves (about
+3.3 mW at the library's fanout limit of 8) and the delay cells before the
+bin SRAMs' 0.385 ns hold time.
+
+Closed in release 2.0: every check of its sign-off but mutants; the goals of
+its locked limits (sign-off power, cell area, setup margin); the own checks
+on its layout (clock report with each branch, trunk report, spare report
+and its self-test, layout targets and their self-test, cell census,
+equivalence of the routed netlist with release 2.0's RTL and its self-test,
+scan shift through every chain, reset outputs, derates, idle power and its
+self-test); the hand-off views with the view check and its self-test at
+slow, typical and fast, and the spare files.
+
+Open in release 2.0, with its best figure and cause:
+
+* Mutants: 23 of 30 against 26, release 1.4's draw and survivors (the row
+  in signoff/pending starts with "tool:"). The bank clock gates are not in
+  the draw, which is made on release 1.4's RTL.
+* The own full-load power goal: 41.029 mW against 40.2 mW after three
+  attempts (the row in signoff/pending has no colon). The best figure,
+  40.616 mW (r28), came from a layout that failed the own trunk and spare
+  reports.
+* The activity check (`make activity-check`) is not run on release 2.0's
+  RTL: it expects the six root-level gates, and release 2.0 has 36; it runs
+  on release 1.4's sources.
+* As in release 1.4: no metal density or fill check at block level, SRAMs
+  as black boxes in DRC and LVS, no glitch power, no chip-level run has
+  read the views, and no scan pattern set exists.
+* The plan's setup margin at repair (0.25 ns) and wider skew bound (0.35 ns)
+  were dropped after r27 and r28 showed that they cost power without moving
+  the routed slack; the plan's section keeps them as written before the
+  first run, and r28 gives the change.
+
+## Releases 1.0 to 1.4
+
 ![routed release 1.4 layout: SRAM macros dark grey, lane array blue, transform orange, loader and raw store green, bin buffer purple, output stage cyan, control and ring red, clock trunks black, spare clusters yellow, the cluster whose spares release 1.4 uses framed in magenta](doc/layout.png)
 
 The routed release 1.4 layout (run r24): SRAM macros in dark grey, and the
@@ -39,9 +165,10 @@ spare cells, so that the next change of function costs metal masks only
 drivers of the clock trunk so that every hop from a root-level gate meets
 the trunk rule (see Release 1.3). Release 1.4 stops the DISCARDS count at 15,
 as a metal-only fix on four spares of release 1.3, whose base layers it keeps
-(see Release 1.4). Release 1.4 is the one to integrate.
+(see Release 1.4). Release 1.4 is the release of the current tape-out and its
+metal-only fixes; release 2.0 builds its function again from its sources.
 
-**The design is not signed off.** The whole sign-off of each release ends
+**Releases 1.0 to 1.4 are not signed off.** The whole sign-off of each ends
 SIGNOFF OPEN with one class open, mutants, which stays in signoff/pending as
 a limit of the check. Every other check passes. Of the project's own checks,
 the trunk report fails on releases 1.0 to 1.2, on the seven short hops from
@@ -429,38 +556,14 @@ Open in release 1.4, with its best figure and cause:
 * `signoff run --release` has not been run on releases 1.1 to 1.4; its bars
   would fail on mutants.
 
-## Release 2.0 (in progress)
-
-Release 2.0 is the next base-layer build of release 1.4's function, laid out
-from synthesis to GDS by the flow alone (`make r20-layout`), with clock gates
-in the RTL on the register banks that hold (r20/rtl.patch), the spare clusters
-on release 1.2's sites and the trunk drivers facing their gates. The plan and
-its review are in doc/plan.rst and doc/design_review.rst, Release 2.0. It is
-not signed off, and no figure below is final.
-
-| figure | goal | result | source |
-|---|---|---|---|
-| standard-cell power, own analysis, full load | 40.2 mW or less | 42.037 mW, missed (release 1.4: 44.712) | r27 own idle-power check, 4bf111f |
-| setup and hold slack | +0.25 ns and 0 or more | +0.585 and +0.066 ns | r27 sign-off slack check, 4bf111f |
-| transition limit | 0.8 ns | one pin at 0.8136 ns, failed | r27 sign-off electrical check, 4bf111f |
-| idle power share | 15% or less | 3.1% | r27 own idle-power check, 4bf111f |
-| release 2.0 RTL against release 1.4's bench | all twelve runs | 16 of 16 bench items passed | sign-off bench on release 2.0's RTL (`make signoff-function-r20`), 11cae4a |
-
-Not yet run on release 2.0: the whole sign-off (its power, area, IR drop,
-DRC, LVS, function and mutants checks), the own checks of the routed layout,
-the hand-off views, and `make signoff` with six releases. The power goal is
-missed after the first complete layout: the gates took 2.48 mW from the
-flip-flops, but the clock tree grew with a tree under each gate and hold
-repair grew behind the removed multiplexers (r27).
-
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: model self-check, the committed vectors against their generator, sign-off of lock, design, bench, coverage and mutants, the activity check and its self-test, the flow through detailed placement, equivalence of the placed netlist, the floorplan and scan target check and its self-test, and the early sign-off on the placed DEF |
+| `make ci` | the CI checks: model self-check, the committed vectors against their generator, sign-off of lock, design, bench, coverage and mutants, the activity check and its self-test, and release 2.0's flow through detailed placement with equivalence of the placed netlist, the floorplan and scan target check and its self-test, and the early sign-off on the placed DEF (release 1.0's own flow through placement left CI when release 2.0's joined, since with both CI ran about 20 minutes; release 1.0 still builds to GDS in `make signoff`) |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make cts`, `make route`, `make gds` | clock tree, routing and the merged GDS |
-| `make signoff` | the five releases from a clean checkout: release 1.0 to GDS, release 1.1 by its ECO, release 1.2 by its spare stage, release 1.3 by its trunk stage and release 1.4 by its metal-only fix, the project's own checks on the five layouts (`make own-routed`, `make eco-own-routed`, `make spare-own-routed`, `make trunk-own-routed`, `make fix-own-routed`), then the whole sign-off of each, and last the list of own checks that failed |
+| `make signoff` | the six releases from a clean checkout: release 1.0 to GDS, release 1.1 by its ECO, release 1.2 by its spare stage, release 1.3 by its trunk stage, release 1.4 by its metal-only fix and release 2.0 from its own sources to GDS; the six sign-offs in the background, three at a time on 4 threads each (SIGNOFF_PARALLEL, SIGNOFF_THREADS), release 2.0's first, each into build/signoff/NAME; the project's own checks on the six layouts one after the other (`make own-routed`, `make eco-own-routed`, `make spare-own-routed`, `make trunk-own-routed`, `make fix-own-routed`, `make r20-own-routed`); and last the verdicts and the list of own checks that failed |
 | `make eco` | release 1.1: patch a copy of the sources, synthesize it, and apply the ECO to the routed 1.0 database, into `build/colobus_spg_sat/` |
 | `make eco-own-routed`, `make eco-handoff`, `make eco-activity-check` | the own checks, the hand-off views with their check, and the activity check, for release 1.1 |
 | `make spare-layout` | release 1.2: choose the cluster sites and add the spares to the routed release 1.1 database, into `build/colobus_spg_spare/` |
@@ -473,14 +576,21 @@ repair grew behind the removed multiplexers (r27).
 | `make activity-check`, `make activity-check-selftest` | the macro enables, idle clock-gate enables and pass lengths through probes on every bench run |
 | `make handoff`, `make view-check`, `make view-check-selftest` | the hand-off views of the routed block, and their check in a harness of three copies against flat timing |
 | `make synth-units`, `make cell-census` | the cell count by unit, and the cells that each layout step adds |
-| `make picture` | the layout picture above, drawn from the routed release 1.4 DEF with the used cluster marked |
+| `make picture` | the release 1.4 layout picture (Releases 1.0 to 1.4), drawn from the routed release 1.4 DEF with the used cluster marked |
+| `make r20-layout` | release 2.0: patch a copy of release 1.4's sources with r20/rtl.patch (the bank clock gates), synthesize it and lay it out to GDS with flow/r20/config.mk, into `build/colobus_spg_2/` |
+| `make r20-own-routed`, `make r20-handoff`, `make signoff-function-r20`, `make r20-picture` | the own checks and the hand-off views with their check for release 2.0, release 1.4's locked bench on release 2.0's RTL, and the layout picture above |
+| `make r20-cts-power`, `make r20-census` | the own full-load and idle power after the tree step, and the cells by step of release 2.0 |
 
 `make ci` also runs, for release 1.1, the patched model's check, the
 patched vectors against their generator, the sign-off of lock, design and
 bench of its configuration, and its activity check, for releases 1.2
 and 1.3 the sign-off of lock and design of their configurations, and for
 release 1.4 the patched model's check, the sign-off of lock and design of
-its configuration and its activity check.
+its configuration and its activity check, and for release 2.0 (`make
+ci-r20`) the sign-off of lock and design of its configuration, its flow
+through detailed placement, the placed netlist proved against release 2.0's
+RTL, the layout targets with their self-test and the early sign-off of the
+placed design.
 
 `make ci` is the test command. It needs the installed tools that the CI
 script checks for: the sign-off command `signoff` (the project's sign-off;
@@ -516,4 +626,5 @@ run.
 | spare/ | release 1.2: the spare plan (mix, grid, reach, keep-out) and the spare stage's make rules |
 | trunk/ | release 1.3: the cells that the stage moves, the expected insertion of each clock branch, and the stage's make rules |
 | fix/ | release 1.4: the RTL, model and bench patches on release 1.1's sources, the mapping table of the pins that the fix moves, its design description and make rules |
-| signoff/ | the sign-off configurations of the five releases, the locked limits and the pending list |
+| r20/ | release 2.0: the RTL patch with the bank clock gates, the spare sites of release 1.2 and the clusters that release 2.0 moves, and the release's make rules; its layout settings and scripts are in flow/r20/ |
+| signoff/ | the sign-off configurations of the six releases, the locked limits and the pending list |
