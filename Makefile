@@ -278,4 +278,4 @@ signoff-function-discards: fix-src
 # Release 2.0's flow through placement, with its equivalence, layout targets and early sign-off
 # (ci-r20), takes the place of release 1.0's in CI, which then ran about 20 minutes; release 1.0
 # still builds to GDS in make signoff.
-ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare signoff-function-trunk fix-model-check signoff-function-discards eco-activity-check fix-activity-check activity-check activity-check-selftest ci-r20
+ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare signoff-function-trunk fix-model-check signoff-function-discards eco-activity-check fix-activity-check activity-check activity-check-selftest r20-activity-check r20-activity-check-selftest ci-r20

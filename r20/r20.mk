@@ -123,6 +123,62 @@ r20-own-routed: r20-layout $(R20_SPARE_BASE)
 	    || { echo "r20-own-routed: own-checks FAILED"; echo "release 2.0: own-checks" >> $(OWN_FAILED); status=1; }; \
 	exit $$status
 
+# The activity check on release 2.0's RTL
+# The probes of r20/probes.patch tell the six root-level gates, which the bench checks, from the 30 bank
+# gates, which they count on their own clocks and bound in the workload run. The check runs in a copy of
+# release 2.0's sources whose design file names its files from that copy, with the bench's own cases.
+R20_ACTIVITY = $(R20_BUILD)/activity
+
+# Copy release 2.0's sources into $(1), apply the probes and keep the runs named in $(2) (all if empty)
+define r20_activity_copy
+	@rm -rf $(1) && mkdir -p $(1)/src && cp -r $(R20_SRC)/. $(1)/src/
+	@patch -d $(1)/src -p1 --quiet --no-backup-if-mismatch --forward < r20/probes.patch \
+	    || { echo "r20-activity-check: r20/probes.patch does not apply"; exit 1; }
+	@sed -i 's|$(R20_SRC)/||g; s| +cases=[^"]*||g' $(1)/src/design.json
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); keep = sys.argv[2:]; \
+	    d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if not keep or p in keep]; \
+	    assert d["bench"]["plusargs"], "no runs kept"; json.dump(d, open(sys.argv[1], "w"), indent=2)' \
+	    $(1)/src/design.json $(2)
+endef
+
+# Damage file $(2) of the copy in $(1) with the sed expression in variable $(3), and see it changed
+define r20_activity_damage
+	@sed -i '$($(3))' $(1)/src/$(2) && ! cmp -s $(R20_SRC)/$(2) $(1)/src/$(2) \
+	    || { echo "r20-activity-check-selftest: FAIL: the damage was not applied to $(2)"; exit 1; }
+endef
+
+.PHONY: r20-activity-check r20-activity-check-selftest
+r20-activity-check: r20-src
+	$(call r20_activity_copy,$(R20_ACTIVITY))
+	@cd $(R20_ACTIVITY)/src && ACTIVITY_WORK=$(abspath $(R20_ACTIVITY))/work ACTIVITY_THREADS=$(CHECKS_THREADS) \
+	    tb/activity_check.sh; status=$$?; \
+	grep -h "^- bank gate" $(abspath $(R20_ACTIVITY))/work/run.test=workload.log | sed 's/^- /activity_check: workload: /'; \
+	exit $$status
+
+# See the check fail with the loader's root-level gate held open, and with every lane's hold gate open
+R20_DAMAGE_ROOT := s/loader_enable <= loader_busy || transform_running;/loader_enable <= 1'"'"'b1;/
+R20_DAMAGE_BANK := s/\.enable    (hold_load),/.enable    (1'"'"'b1),/
+
+r20-activity-check-selftest: r20-src
+	$(call r20_activity_copy,$(R20_ACTIVITY)_root,+test=workload)
+	$(call r20_activity_damage,$(R20_ACTIVITY)_root,rtl/spg_control.sv,R20_DAMAGE_ROOT)
+	@if cd $(R20_ACTIVITY)_root/src && ACTIVITY_WORK=$(abspath $(R20_ACTIVITY))_root/work ACTIVITY_THREADS=$(CHECKS_THREADS) \
+	    tb/activity_check.sh > ../check.log 2>&1; then \
+	    echo "r20-activity-check-selftest: FAIL, the check passed with the loader's root-level gate held open"; exit 1; \
+	fi; \
+	grep -m 1 "clock gate colobus_spg_tb.dut.u_cg_loader.* in the idle stretch" $(abspath $(R20_ACTIVITY))_root/work/run.test=workload.log \
+	    || { echo "r20-activity-check-selftest: FAIL, the check failed but not on the loader's gate"; exit 1; }; \
+	echo "r20-activity-check-selftest: PASS, the check fails with the loader's root-level gate held open"
+	$(call r20_activity_copy,$(R20_ACTIVITY)_bank,+test=workload)
+	$(call r20_activity_damage,$(R20_ACTIVITY)_bank,rtl/spg_lane.sv,R20_DAMAGE_BANK)
+	@if cd $(R20_ACTIVITY)_bank/src && ACTIVITY_WORK=$(abspath $(R20_ACTIVITY))_bank/work ACTIVITY_THREADS=$(CHECKS_THREADS) \
+	    tb/activity_check.sh > ../check.log 2>&1; then \
+	    echo "r20-activity-check-selftest: FAIL, the check passed with every lane's hold gate held open"; exit 1; \
+	fi; \
+	grep -m 1 "BENCH FAIL bank gate .*u_cg_hold.* more than 1 in 8" $(abspath $(R20_ACTIVITY))_bank/work/run.test=workload.log \
+	    || { echo "r20-activity-check-selftest: FAIL, the check failed but not on the bank gates' bound"; exit 1; }; \
+	echo "r20-activity-check-selftest: PASS, the check fails with every lane's hold gate held open"
+
 # Hand-off views of the release 2.0 layout, and their check
 r20-handoff: r20-layout $(R20_SPARE_BASE)
 	@$(MAKE) --no-print-directory handoff DESIGN_OUT=$(R20_OUT) IDLE_POWER_DESIGN=fix/design.json
