@@ -318,3 +318,14 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (50.3%)
+   * - r31_release_2_0_activity
+     - b299b36
+     - RTL: the activity check on release 2.0's RTL passes (12 runs, the six
+       root-level gates, each bank gate open on 0.19% to 6.65% of its
+       clock's edges in the workload) and fails on both damaged copies
+     -
+     -
+     -
+     -
+     -
+     -

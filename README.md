@@ -111,7 +111,10 @@ on its layout (clock report with each branch, trunk report, spare report
 and its self-test, layout targets and their self-test, cell census,
 equivalence of the routed netlist with release 2.0's RTL and its self-test,
 scan shift through every chain, reset outputs, derates, idle power and its
-self-test); the hand-off views with the view check and its self-test at
+self-test); the activity check on release 2.0's RTL and its self-test
+(`make r20-activity-check`, r31: the six root-level gates as in release
+1.4, and each of the 30 bank gates open on at least one and at most an
+eighth of its clock's edges in the workload run, 0.19% to 6.65% read); the hand-off views with the view check and its self-test at
 slow, typical and fast, and the spare files.
 
 Open in release 2.0, with its best figure and cause:
@@ -123,9 +126,6 @@ Open in release 2.0, with its best figure and cause:
   attempts (the row in signoff/pending has no colon). The best figure,
   40.616 mW (r28), came from a layout that failed the own trunk and spare
   reports.
-* The activity check (`make activity-check`) is not run on release 2.0's
-  RTL: it expects the six root-level gates, and release 2.0 has 36; it runs
-  on release 1.4's sources.
 * As in release 1.4: no metal density or fill check at block level, SRAMs
   as black boxes in DRC and LVS, no glitch power, no chip-level run has
   read the views, and no scan pattern set exists.
@@ -580,14 +580,15 @@ Open in release 1.4, with its best figure and cause:
 | `make r20-layout` | release 2.0: patch a copy of release 1.4's sources with r20/rtl.patch (the bank clock gates), synthesize it and lay it out to GDS with flow/r20/config.mk, into `build/colobus_spg_2/` |
 | `make r20-own-routed`, `make r20-handoff`, `make signoff-function-r20`, `make r20-picture` | the own checks and the hand-off views with their check for release 2.0, release 1.4's locked bench on release 2.0's RTL, and the layout picture above |
 | `make r20-cts-power`, `make r20-census` | the own full-load and idle power after the tree step, and the cells by step of release 2.0 |
+| `make r20-activity-check`, `make r20-activity-check-selftest` | the activity check on release 2.0's RTL, with r20/probes.patch telling the root-level gates from the 30 bank gates and bounding how often each bank gate opens, and its self-test on two damaged copies |
 
 `make ci` also runs, for release 1.1, the patched model's check, the
 patched vectors against their generator, the sign-off of lock, design and
 bench of its configuration, and its activity check, for releases 1.2
 and 1.3 the sign-off of lock and design of their configurations, and for
 release 1.4 the patched model's check, the sign-off of lock and design of
-its configuration and its activity check, and for release 2.0 (`make
-ci-r20`) the sign-off of lock and design of its configuration, its flow
+its configuration and its activity check, and for release 2.0 its activity
+check with its self-test and (`make ci-r20`) the sign-off of lock and design of its configuration, its flow
 through detailed placement, the placed netlist proved against release 2.0's
 RTL, the layout targets with their self-test and the early sign-off of the
 placed design.
@@ -626,5 +627,5 @@ run.
 | spare/ | release 1.2: the spare plan (mix, grid, reach, keep-out) and the spare stage's make rules |
 | trunk/ | release 1.3: the cells that the stage moves, the expected insertion of each clock branch, and the stage's make rules |
 | fix/ | release 1.4: the RTL, model and bench patches on release 1.1's sources, the mapping table of the pins that the fix moves, its design description and make rules |
-| r20/ | release 2.0: the RTL patch with the bank clock gates, the spare sites of release 1.2 and the clusters that release 2.0 moves, and the release's make rules; its layout settings and scripts are in flow/r20/ |
+| r20/ | release 2.0: the RTL patch with the bank clock gates, the activity probes of its RTL (r20/probes.patch), the spare sites of release 1.2 and the clusters that release 2.0 moves, and the release's make rules; its layout settings and scripts are in flow/r20/ |
 | signoff/ | the sign-off configurations of the six releases, the locked limits and the pending list |
