@@ -329,3 +329,15 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      -
      -
      -
+   * - r32_release_2_0_power_limits
+     - 40041dc
+     - analysis of release 2.0 as built: of the 0.83 mW missing from the
+       own power goal, the bin SRAMs' hold cells take 0.745 mW and the
+       repair buffers' own internal power 0.791 mW; no fourth layout
+       attempt
+     -
+     -
+     -
+     -
+     -
+     -

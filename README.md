@@ -103,7 +103,9 @@ scan flip-flops' clock pins about twice, is 44.988 mW, 4.92 mW below release
 and r28: the bin buffer's 320-bit row to every lane (about 3.5 mW of repair
 buffers on wires that the floorplan sets), the clock tree's leaves (about
 3.3 mW at the library's fanout limit of 8) and the delay cells before the
-bin SRAMs' 0.385 ns hold time.
+bin SRAMs' 0.387 ns hold time (731 cells, 0.745 mW). r32 finds no cause left
+that pays the 0.83 mW still missing without moving the bin buffer or the
+lanes, so no fourth layout attempt was made.
 
 Closed in release 2.0: every check of its sign-off but mutants; the goals of
 its locked limits (sign-off power, cell area, setup margin); the own checks
