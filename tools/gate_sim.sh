@@ -9,6 +9,7 @@ top=
 seed=1
 known_start=0
 activity=
+sdf=
 scope=
 from=
 to=
@@ -19,6 +20,7 @@ while [ $# -gt 0 ]; do
         --top) top=$2; shift 2 ;;
         --seed) seed=$2; shift 2 ;;
         --known-start) known_start=1; shift ;;
+        --sdf) sdf=$2; shift 2 ;;
         --activity) activity=$2; shift 2 ;;
         --scope) scope=$2; shift 2 ;;
         --from) from=$2; shift 2 ;;
@@ -51,10 +53,22 @@ mkdir -p "$work"
 status=$work/status.$$
 rm -f "$status"
 
+# Cells switch at once, unless --sdf SCOPE=FILE gives them the late delays of FILE under SCOPE (a file
+# written at one corner leaves the typical values empty), with the timing checks off (a run with delays
+# measures switching, and sign-off judges timing)
+if [ -n "$sdf" ]; then
+    if [ ! -f "${sdf#*=}" ] || [ "${sdf#*=}" = "$sdf" ]; then
+        say "--sdf needs SCOPE=FILE and the file"
+        exit 2
+    fi
+    options=(-notimingchecks -sdf "max:$sdf" --timescale 1ns/1ps --seed "$seed" --status "$status" --status-ended)
+else
+    options=(-nospecify --timescale 1ns/1ps --seed "$seed" --status "$status" --status-ended)
+fi
+
 # Give every flip-flop a drawn start value and every other variable zero
 # The SRAM models drive X until their first read, and the free-running capture registers behind them pass
 # it on to the scan chains' last flip-flops, so a run from X shows scan_out unknown in function mode.
-options=(-nospecify --timescale 1ns/1ps --seed "$seed" --status "$status" --status-ended)
 if [ $known_start -eq 1 ]; then
     options+=(-initreg "random:$seed" --x-initial 0)
 fi
@@ -65,14 +79,52 @@ if [ -n "$activity" ]; then
 fi
 
 # Compile and run
-poppy sim -v "$kit/sg13g2_stdcell.v" -v "$kit/sg13g2_udp.v" "${files[@]}" --top "$top" "${options[@]}" "$@" < /dev/null
-code=$?
+if [ -z "$sdf" ]; then
+    poppy sim -v "$kit/sg13g2_stdcell.v" -v "$kit/sg13g2_udp.v" "${files[@]}" --top "$top" "${options[@]}" "$@" < /dev/null
+    code=$?
+else
+    # With delays, pass on the run's own lines and prefix the simulator's reports on the delays, then
+    # fail the run unless the delays reached every cell
+    output=$work/output.$$
+    poppy sim -v "$kit/sg13g2_stdcell.v" -v "$kit/sg13g2_udp.v" "${files[@]}" --top "$top" "${options[@]}" "$@" \
+        < /dev/null > "$output" 2>&1
+    code=$?
+    summary=
+    while IFS= read -r line; do
+        case $line in
+            "[sdf] "*) summary=$line; say "$line" ;;
+            "[tchk] "*|"poppy: "*) say "$line" ;;
+            *) printf '%s\n' "$line" ;;
+        esac
+    done < "$output"
+    rm -f "$output"
+    pattern='cells ([0-9]+)/([0-9]+) matched \(([0-9]+) not found, ([0-9]+) CELLTYPE mismatch\).*parse errors ([0-9]+).*coverage: ([0-9]+) of ([0-9]+) annotatable instances fully annotated \(([0-9]+) partial, ([0-9]+) not'
+    if [[ ! $summary =~ $pattern ]]; then
+        say "FAIL: no summary of the delays"
+        rm -f "$status"
+        exit 1
+    fi
+    matched=("${BASH_REMATCH[@]}")
+    if [ "${matched[1]}" != "${matched[2]}" ] || [ "${matched[3]}" != 0 ] || [ "${matched[4]}" != 0 ] \
+        || [ "${matched[5]}" != 0 ] || [ "${matched[9]}" != 0 ]; then
+        say "FAIL: the delays did not reach every cell (${matched[3]} cells not found, ${matched[4]} of another kind, ${matched[5]} parse errors, ${matched[9]} instances without delays)"
+        rm -f "$status"
+        exit 1
+    fi
+    say "delays on ${matched[1]} of ${matched[2]} cells, ${matched[6]} of ${matched[7]} instances fully annotated and ${matched[8]} in part"
+fi
 
 # Accept a run that finished without errors, or that stopped without errors at the window's end
+# A traced run's status gives the time of its last change before the window's end, which is the end
+# itself where something changes there, and otherwise lies inside the window.
 ending=$(tr '\n' ' ' < "$status" 2>/dev/null)
 rm -f "$status"
 if [ -n "$activity" ]; then
     expected="stopped 0 timeout $to "
+    if [[ $ending =~ ^stopped\ 0\ timeout\ ([0-9]+)\  ]] && [ "${BASH_REMATCH[1]}" -le "$to" ] \
+        && [ "${BASH_REMATCH[1]}" -gt "$from" ]; then
+        exit 0
+    fi
 else
     expected="ran 0 finish "
 fi
