@@ -179,6 +179,30 @@ r20-activity-check-selftest: r20-src
 	    || { echo "r20-activity-check-selftest: FAIL, the check failed but not on the bank gates' bound"; exit 1; }; \
 	echo "r20-activity-check-selftest: PASS, the check fails with every lane's hold gate held open"
 
+# Standard-cell power with the cells' typical delays against the zero-delay figure, over one bin period
+# of the workload's burst at full load (2,304 cycles from cycle 4,690), and its self-test with one
+# instance renamed in the delays, over a short window
+R20_GLITCH_ARGS = --design fix/design.json --layout $(R20_OUT)/final.def --lefs $(SYNTH_LEFS) \
+    --libs $(CHECKS_TYPICAL_LIBS) --sram-models $(CHECKS_SRAM_MODELS) --sdc $(CHECKS_MODE_SDC) \
+    --set-rc $(PLATFORM_DIR)/setRC.tcl --rc-rules $(PLATFORM_DIR)/rcx_patterns.rules --threads $(CHECKS_THREADS)
+
+.PHONY: r20-glitch-power r20-glitch-power-selftest
+R20_GLITCH_WINDOW ?=
+
+r20-glitch-power: r20-layout
+	@python3 scripts/glitch_power.py $(R20_GLITCH_ARGS) $(R20_GLITCH_WINDOW) --work build/checks/r20/glitch
+
+r20-glitch-power-selftest: r20-layout
+	@mkdir -p build/checks/r20
+	@python3 scripts/glitch_power.py $(R20_GLITCH_ARGS) --work build/checks/r20/glitch_damaged --damage-sdf \
+	    --from-cycle 100 --cycles 20 > build/checks/r20/glitch_damaged.log 2>&1; \
+	code=$$?; grep "^glitch_power: self-test\|gate_sim: FAIL\|^glitch_power: FAIL" build/checks/r20/glitch_damaged.log; \
+	if [ $$code -ne 0 ] && grep -q "gate_sim: FAIL: the delays did not reach every cell" build/checks/r20/glitch_damaged.log; then \
+	    echo "r20-glitch-power-selftest: PASS, the measurement fails with one instance renamed in the delays"; \
+	else \
+	    echo "r20-glitch-power-selftest: FAIL, the measurement did not fail on the renamed instance"; exit 1; \
+	fi
+
 # Hand-off views of the release 2.0 layout, and their check
 r20-handoff: r20-layout $(R20_SPARE_BASE)
 	@$(MAKE) --no-print-directory handoff DESIGN_OUT=$(R20_OUT) IDLE_POWER_DESIGN=fix/design.json
