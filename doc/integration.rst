@@ -234,7 +234,11 @@ spare files. What the chip sees change (run r29):
 * Power: 73.633 mW at full load by the sign-off's analysis (release 1.4:
   78.555 mW), of which the ten macros take 28.644 mW, as before; the own
   analysis gives the standard cells 41.029 mW (44.712 mW) and idle 3.1% of
-  that.
+  that. Both figures take their activity from a run without delays, so
+  they leave out glitches. With the typical delays, over one bin period at
+  full load, the standard cells take 27% to 38% more (55.0 to 59.6 mW
+  against 43.2 mW over that window, run r33): budget the chip's supply and
+  heat for the upper figure until a run with inertial delays narrows it.
 * Clock: insertion at the slow corner 1.772 ns (release 1.4: 2.212 ns) and
   skew 0.415 ns (0.518 ns), from the own clock report. The timing views'
   clock-to-output arcs move with the insertion, so release 2.0's views must

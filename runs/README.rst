@@ -341,3 +341,14 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      -
      -
      -
+   * - r33_release_2_0_glitch_power
+     - 88e9b28
+     - glitch power of release 2.0 over one bin period at full load: 43.188
+       mW of standard cells at zero delay, 55.015 to 59.644 mW with the
+       typical delays (+27% to +38%)
+     -
+     -
+     -
+     -
+     -
+     -

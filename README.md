@@ -62,6 +62,7 @@ fast_1p32V_m40C, power at typ_1p20V_25C on the workload run.
 | clock trunks | Metal4 and Metal5, double width and spacing beyond 7.5 um of a pin | passing, longest taper 3.30 um | passing | r29 own trunk report, 40041dc |
 | static IR drop, worst rail | 2.5% or less | 0.35% (VSS), 0.23% (VDD) | 0.42% | r29 sign-off, 40041dc |
 | idle standard-cell power | 15% of full load or less | 3.1% (1.290 mW against 41.029 mW) | 3.2% | r29 own idle-power check, 40041dc |
+| standard-cell power with the typical delays, one bin period at full load | none (for the chip's power budget) | 55.0 to 59.6 mW against 43.2 mW at zero delay over the window (+27% to +38%, glitches) | not measured | r33 `make r20-glitch-power`, 88e9b28 on the layout of 40041dc |
 | cells without fill: synthesized, timing repair, clock tree, hold, all | about 31,000 at synthesis | 29,787, 5,465, 1,028, 1,367; 41,628 with 1,121 spares and ties | 31,833, 5,322, 1,215, 1,719; 42,757 and 1,121 spares | r29 own census, 40041dc; r25 |
 | spares | release 1.2's 59 clusters, reach 150 um, 100 um in dense zones | 59 clusters, 826 spares and 295 ties, all unused; reach 148.6 um, 97.4 um in the dense zones (4 clusters moved, r20/spare_moves.tsv) | as release 1.2 | r29 own spare report, 40041dc |
 | DRC, LVS, antennas | clean | clean (DRC without density, SRAMs black boxes) | clean | r29 sign-off, 40041dc |
@@ -128,9 +129,17 @@ Open in release 2.0, with its best figure and cause:
   attempts (the row in signoff/pending has no colon). The best figure,
   40.616 mW (r28), came from a layout that failed the own trunk and spare
   reports.
+* Glitch power: every power figure, the sign-off's and the own, takes its
+  activity from a run without delays. With the typical delays, over one
+  bin period at full load, the standard cells take 27% to 38% more (55.0 to
+  59.6 mW against 43.2 mW at zero delay over that window; `make
+  r20-glitch-power`, r33). The range is wide because the simulator passes
+  pulses of any width, and the run keeps the clock trees and output paths
+  without delays. No limit is set on this figure; doc/integration.rst
+  gives it to the chip's power budget.
 * As in release 1.4: no metal density or fill check at block level, SRAMs
-  as black boxes in DRC and LVS, no glitch power, no chip-level run has
-  read the views, and no scan pattern set exists.
+  as black boxes in DRC and LVS, no chip-level run has read the views, and
+  no scan pattern set exists.
 * The plan's setup margin at repair (0.25 ns) and wider skew bound (0.35 ns)
   were dropped after r27 and r28 showed that they cost power without moving
   the routed slack; the plan's section keeps them as written before the
@@ -582,6 +591,7 @@ Open in release 1.4, with its best figure and cause:
 | `make r20-layout` | release 2.0: patch a copy of release 1.4's sources with r20/rtl.patch (the bank clock gates), synthesize it and lay it out to GDS with flow/r20/config.mk, into `build/colobus_spg_2/` |
 | `make r20-own-routed`, `make r20-handoff`, `make signoff-function-r20`, `make r20-picture` | the own checks and the hand-off views with their check for release 2.0, release 1.4's locked bench on release 2.0's RTL, and the layout picture above |
 | `make r20-cts-power`, `make r20-census` | the own full-load and idle power after the tree step, and the cells by step of release 2.0 |
+| `make r20-glitch-power`, `make r20-glitch-power-selftest` | the standard-cell power of release 2.0 over one bin period at full load without and with the typical delays (toggle counters on every cell output, scripts/glitch_power.py), and its self-test with one instance renamed in the delays |
 | `make r20-activity-check`, `make r20-activity-check-selftest` | the activity check on release 2.0's RTL, with r20/probes.patch telling the root-level gates from the 30 bank gates and bounding how often each bank gate opens, and its self-test on two damaged copies |
 
 `make ci` also runs, for release 1.1, the patched model's check, the
