@@ -105,10 +105,10 @@ relation to clk.
      - what it clocks
    * - clk
      - 8.333 ns (40 ns in shift)
-     - everything but the ring segment
+     - everything else, the ring's staging register included
    * - ring_clk
      - 40 ns
-     - the ring segment, staging and shadow
+     - the ring segment and the shadow
 
 rst_n and ring_rst_n can be asserted at any time, alone or together. Each
 is synchronized inside the block. After rst_n the loader drops beats through

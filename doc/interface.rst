@@ -181,7 +181,9 @@ Response link
 -------------
 
 A beat is transferred at a rising clk edge where resp_valid and resp_ready are
-both high. resp_ready does not depend on resp_valid in the same cycle.
+both high. Once resp_valid is high, it stays high, with resp_data and
+resp_last unchanged, until the beat is taken. resp_ready does not depend on
+resp_valid in the same cycle.
 
 A burst carries one response for each antenna a (0 to A-1) and code i (0 to
 K-1), antenna outermost, so response number ``a*K + i``. A response is 16
@@ -206,7 +208,7 @@ resp_ready is low
 * before a burst's first beat while the raw store still holds the previous
   burst and the transform has not finished its last read of it.
 
-It may also be low for a few cycles at other times. Once a burst's first beat
+It is low at no other time. Once a burst's first beat
 has been taken, the block can take one beat every cycle up to the burst's
 end. Dropped beats (after rst_n, or in a long burst) are taken at full rate.
 
@@ -328,8 +330,10 @@ The discard count lives in the clk domain. It is cleared by rst_n and counts
 each malformed burst up to 15, where it stays until the next rst_n, so 15
 means fifteen or more malformed bursts since rst_n. The count is kept in
 Gray code, so a malformed burst changes one bit, and the count does not
-change once it reaches 15. What an update captures is the count at
-most four ring_clk periods old. The count's synchronizers are in the ring
+change once it reaches 15. A malformed burst is counted at the beat that makes it
+malformed: resp_last of a short burst, beat 16 K A - 1 of a long one. An
+update captures the count as it stood at most four ring_clk periods before
+it. The count's synchronizers are in the ring
 domain and clear with ring_rst_n, so an update on the third or fourth edge
 after the ring reset's release captures 0.
 
@@ -416,18 +420,21 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released through a
-two-stage synchronizer. Either reset can come alone, at any time.
+two-stage synchronizer. Either reset can come alone, at any time. Each reset
+must stay low for at least one clk period.
 
 rst_n (clk domain):
 
 * Every clk-domain unit returns to idle. Bursts in flight are abandoned, and
   entries not yet sent are lost. The discard count and the saturation flag
-  clear. sol_valid and
-  resp_ready are low from the first edge of the reset on.
+  clear. sol_valid and resp_ready fall at rst_n's assertion, without a clk
+  edge.
 * After the release the clk side asks the ring side, by a synchronized level,
   to send its configuration again. resp_ready stays low until that copy is in
-  the holding register, so no burst starts on a configuration from before the
-  reset or on no configuration at all.
+  the holding register, at most 16 ring_clk periods after the release, or
+  after the third ring_clk edge after ring_rst_n's release if that is later.
+  No burst therefore starts on a configuration from before the reset or on no
+  configuration at all.
 * The loader then takes and drops every beat up to and including the first one
   with resp_last high, and counts nothing as discarded. The beat after it
   starts a burst. An estimator that resets with the block therefore sends one
@@ -443,7 +450,8 @@ ring_rst_n (ring_clk domain):
 * The first two rising ring_clk edges after the release are ignored, so a
   shift or update on them has no effect. From the third edge on the ring
   works. After the release the ring side sends the defaults once, and later
-  bursts use them.
+  bursts use them. They are in the holding register at most 18 ring_clk
+  periods after the release.
 
 Shared resources
 ----------------
@@ -527,9 +535,11 @@ enough. Its first beat must be taken at edge F(31) - 16 K' A' - 33 of the
 first burst or later, where K' and A' are those of the second burst. The
 transform writes the second burst's first row 16 K' A' + 34 edges after that
 beat, and a row written earlier falls inside the first burst's bin 31. Each
-such row makes bin 31 and the first burst one edge longer, and the second
-burst can then also wait for the bin buffer half, the lanes and the reorder
-macro half that the first one still holds. A malformed burst writes no row,
+such row makes bin 31 one edge longer, and the first burst's last entry can
+come up to 16 A' + E' edges late, since the second burst's first entries are
+written into the reorder macro while bin 31 is sent. The second burst can then
+also wait for the bin buffer half, the lanes and the reorder macro half that
+the first one still holds. A malformed burst writes no row,
 so it does not count here.
 
 The table gives the edges for the code and antenna counts that the testbench

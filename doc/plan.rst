@@ -90,9 +90,9 @@ Units and data flow
        512x32 reorder macro and sends a complete bin to the solver in order.
    * - register ring
      - spg_ring
-     - The ring_clk segment, the update staging and shadow, the four-phase
-       handshake to the clk domain, the holding register and the discard
-       count read-back.
+     - The ring_clk segment and shadow, the four-phase handshake to the
+       clk domain, the clk side's staging and holding registers and the
+       discard count read-back.
    * - control
      - spg_control
      - Burst sequencer, bin buffer port arbiter, the configuration that
@@ -199,11 +199,11 @@ Clocks, resets and modes
    * - clk
      - clk
      - 8.333 ns
-     - everything but the ring segment
+     - everything else, the ring's staging register included
    * - ring_clk
      - ring_clk
      - 40 ns
-     - the ring segment, staging and shadow
+     - the ring segment and the shadow
 
 The two clocks are asynchronous. The only crossings are the ring handshake
 (request, acknowledge, resend), the configuration words that the handshake
