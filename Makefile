@@ -248,6 +248,7 @@ model-check:
 # Check that the committed vectors are what the generator writes
 cases-check:
 	python3 tests/cases/gen_cases.py
+	python3 tests/cases/config_reset/gen_cases.py
 	git diff --exit-code --stat -- tests/cases && echo "cases-check: PASS" || { echo "cases-check: FAIL, regenerated vectors differ"; exit 1; }
 
 # Sign off function: lock, design, bench, coverage and mutants
@@ -278,4 +279,4 @@ signoff-function-discards: fix-src
 # Release 2.0's flow through placement, with its equivalence, layout targets and early sign-off
 # (ci-r20), takes the place of release 1.0's in CI, which then ran about 20 minutes; release 1.0
 # still builds to GDS in make signoff.
-ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare signoff-function-trunk fix-model-check signoff-function-discards eco-activity-check fix-activity-check activity-check activity-check-selftest r20-activity-check r20-activity-check-selftest ci-r20
+ci: model-check cases-check signoff-function eco-model-check eco-cases-check signoff-function-sat signoff-function-spare signoff-function-trunk fix-model-check signoff-function-discards eco-activity-check fix-activity-check activity-check activity-check-selftest r20-activity-check r20-activity-check-selftest r20-config-reset r20-config-reset-selftest ci-r20

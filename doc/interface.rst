@@ -435,6 +435,14 @@ rst_n (clk domain):
   after the third ring_clk edge after ring_rst_n's release if that is later.
   No burst therefore starts on a configuration from before the reset or on no
   configuration at all.
+* The ring side sees the clk side's configuration as lost from rst_n's
+  assertion on, so it may send a copy while rst_n is still low. An update
+  written later in the reset makes that copy stale. The clk side therefore
+  acknowledges, without copying it, a request that is already high at its
+  first sample of the request after the release, and copies the next one.
+  Releases 1.0 to 1.4 copy that request, so a configuration written while
+  rst_n is low can miss the first bursts after the release (see the
+  integration notes).
 * The loader then takes and drops every beat up to and including the first one
   with resp_last high, and counts nothing as discarded. The beat after it
   starts a burst. An estimator that resets with the block therefore sends one

@@ -3,7 +3,7 @@
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
-ECO_COPIED := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.sh model/*.py tests/cases/*))
+ECO_COPIED := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.sh model/*.py tests/cases/*.*))
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH := $(ECO_BUILD)/flow/synth/lanes$(LANES)/colobus_spg.v
 ECO_VARIANT := $(VARIANT)_sat

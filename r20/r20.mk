@@ -3,7 +3,7 @@
 
 R20_BUILD ?= build/r20
 R20_SRC = $(R20_BUILD)/src
-R20_PATCHES := r20/rtl.patch
+R20_PATCHES := r20/rtl.patch r20/ring.patch
 R20_RTL_FILES = $(addprefix $(R20_SRC)/,$(RTL_FILES))
 R20_OUT ?= build/colobus_spg_2
 R20_SIGNOFF := signoff/colobus_spg_2.toml
@@ -238,3 +238,31 @@ r20-picture: doc/layout_2.png
 doc/layout_2.png: $(R20_OUT)/final.def scripts/layout_picture.py
 	klayout -zz -rd def_file=$(R20_OUT)/final.def -rd lefs="$(SYNTH_LEFS)" -rd png=$@ \
 	    -rd image_width=560 -r scripts/layout_picture.py
+
+# The configuration reset testbench on release 2.0's RTL, and on the same RTL without r20/ring.patch,
+# where the runs of the three cases that the patch mends must fail
+R20_CONFIG_RESET_OLD = $(R20_BUILD)/config_reset_old
+
+.PHONY: r20-config-reset r20-config-reset-selftest
+r20-config-reset: r20-src
+	@CONFIG_RESET_DESIGN=$(R20_SRC)/design.json CONFIG_RESET_WORK=$(R20_BUILD)/config_reset \
+	    CONFIG_RESET_THREADS=$(CHECKS_THREADS) tb/config_reset_check.sh
+
+r20-config-reset-selftest: r20-src
+	@rm -rf $(R20_CONFIG_RESET_OLD) && mkdir -p $(R20_CONFIG_RESET_OLD)/src
+	@cp -r $(R20_SRC)/. $(R20_CONFIG_RESET_OLD)/src/
+	@patch -R -d $(R20_CONFIG_RESET_OLD)/src -p1 --quiet --no-backup-if-mismatch < r20/ring.patch \
+	    || { echo "r20-config-reset-selftest: FAIL, r20/ring.patch does not come off"; exit 1; }
+	@sed -i 's|$(R20_SRC)/|$(R20_CONFIG_RESET_OLD)/src/|g' $(R20_CONFIG_RESET_OLD)/src/design.json
+	@if CONFIG_RESET_DESIGN=$(R20_CONFIG_RESET_OLD)/src/design.json CONFIG_RESET_WORK=$(R20_CONFIG_RESET_OLD)/work \
+	    CONFIG_RESET_THREADS=$(CHECKS_THREADS) tb/config_reset_check.sh > $(R20_CONFIG_RESET_OLD)/check.log 2>&1; then \
+	    echo "r20-config-reset-selftest: FAIL, the bench passed without r20/ring.patch"; exit 1; \
+	fi; \
+	status=0; \
+	for run in k_change shift_change handshake; do \
+	    { grep "FAIL test=$$run:" $(R20_CONFIG_RESET_OLD)/check.log \
+	        && grep -q "^BENCH FAIL" $(R20_CONFIG_RESET_OLD)/work/run.test=$$run.log; } \
+	        || { echo "r20-config-reset-selftest: FAIL, test=$$run passed without r20/ring.patch"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "r20-config-reset-selftest: PASS, the runs fail without r20/ring.patch"; \
+	exit $$status

@@ -2,9 +2,15 @@
 
 include = ["signoff/colobus_spg_2.limits.toml", "signoff/colobus_spg.sources.toml"]
 name = "colobus_spg_2"
-# Release 1.4's design file: its RTL, bench, model and mutants judge release 2.0's layout, whose
-# own RTL adds clock gates that the comparisons take as enables
-design = "fix/design.json"
+# Release 1.4's design file with release 2.0's RTL in place of release 1.4's, written by make r20-src
+design = "build/r20/src/design.json"
+
+# The configuration reset testbench, beside release 1.4's locked bench
+[[extra_bench]]
+top = "colobus_spg_config_reset_tb"
+files = ["tb/colobus_spg_config_reset_tb.sv"]
+plusargs = ["+test=k_change", "+test=shift_change", "+test=handshake", "+test=sweep"]
+timescale = "1ns/1ps"
 
 [files]
 synth = "build/colobus_spg_2/synth.v"

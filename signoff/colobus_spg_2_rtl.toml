@@ -5,6 +5,13 @@ name = "colobus_spg_2_rtl"
 # Release 1.4's design file with release 2.0's RTL in place of release 1.4's, written by make r20-src
 design = "build/r20/src/design.json"
 
+# The configuration reset testbench, beside release 1.4's locked bench
+[[extra_bench]]
+top = "colobus_spg_config_reset_tb"
+files = ["tb/colobus_spg_config_reset_tb.sv"]
+plusargs = ["+test=k_change", "+test=shift_change", "+test=handshake", "+test=sweep"]
+timescale = "1ns/1ps"
+
 [files]
 synth = "build/colobus_spg_2/synth.v"
 def = "build/colobus_spg_2/final.def"
