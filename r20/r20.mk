@@ -24,10 +24,12 @@ R20_STAGE_SCRIPTS := \
     5_1_grt.odb:route_setup.tcl \
     5_2_route.odb:route_repair.tcl
 
-# Release 1.4's outline holds release 2.0's smaller netlist at 50.3% utilization at the start
+# Release 1.4's outline holds release 2.0's smaller netlist below the starting utilization of 52%, a
+# miss that signoff/pending lists and the layout targets report
 R20_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(R20_FLOW_BUILD) RTL_FILES="$(R20_RTL_FILES)" \
     FLOW_CONFIG=$(R20_FLOW_CONFIG) STAGE_SCRIPTS="$(R20_STAGE_SCRIPTS)" DESIGN_OUT=$(R20_OUT) \
-    SIGNOFF_CONFIG=$(R20_SIGNOFF) LAYOUT_TARGET_UTILIZATION=0.503
+    SIGNOFF_CONFIG=$(R20_SIGNOFF) LAYOUT_TARGET_CORE_SCRIPT=flow/r20/core_size.tcl \
+    LAYOUT_TARGET_LISTED_MISS=colobus_spg_2.starting_utilization
 
 .PHONY: r20-src r20-synth r20-place r20-ci r20-cts r20-grt r20-layout r20-signoff r20-early r20-equiv
 .PHONY: r20-own-routed r20-handoff r20-census r20-power-roles signoff-function-r20

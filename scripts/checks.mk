@@ -3,8 +3,10 @@
 SIGNOFF_CONFIG ?= signoff/colobus_spg.toml
 SIGNOFF_EARLY_OUT ?= $(FLOW_BUILD)/signoff_early
 CHECK_THREADS ?= 4
-LAYOUT_TARGET_UTILIZATION ?= 0.52
-LAYOUT_TARGET_ARGS = --floorplan $(FLOORPLAN_DEF) --lef $(SYNTH_LEFS) --flow flow --utilization $(LAYOUT_TARGET_UTILIZATION)
+LAYOUT_TARGET_CORE_SCRIPT ?= flow/core_size.tcl
+LAYOUT_TARGET_LISTED_MISS ?=
+LAYOUT_TARGET_ARGS = --floorplan $(FLOORPLAN_DEF) --lef $(SYNTH_LEFS) --flow flow --core-script $(LAYOUT_TARGET_CORE_SCRIPT) \
+    $(if $(LAYOUT_TARGET_LISTED_MISS),--listed-miss $(LAYOUT_TARGET_LISTED_MISS))
 
 .PHONY: layout-targets layout-targets-selftest signoff-early
 

@@ -108,7 +108,9 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", default="flow")
-    parser.add_argument("--utilization", default=None)
+    parser.add_argument("--core-script", default=None)
+    parser.add_argument("--pending", default=None)
+    parser.add_argument("--listed-miss", default=None)
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -124,7 +126,9 @@ def main():
         # Run the layout targets on the damaged copy
         result = subprocess.run([sys.executable, str(CHECKER), str(path), "--floorplan", args.floorplan,
                                  "--lef", *args.lef, "--flow", args.flow]
-                                + (["--utilization", args.utilization] if args.utilization else []),
+                                + (["--core-script", args.core_script] if args.core_script else [])
+                                + (["--pending", args.pending] if args.pending else [])
+                                + (["--listed-miss", args.listed_miss] if args.listed_miss else []),
                                 capture_output=True, text=True)
         found = [line for line in result.stdout.splitlines() if line.startswith("layout_targets: FAIL") and expected in line]
         if result.returncode == 1 and found:

@@ -2,6 +2,7 @@
 # Floorplan and scan targets
 
 import argparse
+from pathlib import Path
 import re
 import sys
 from collections import defaultdict
@@ -288,7 +289,7 @@ def read_make_setting(path, name):
     return None
 
 
-def check_utilization(floorplan, macros, core_script, target=UTILIZATION):
+def check_utilization(floorplan, macros, core_script):
     core = row_box(floorplan)
     dbu = floorplan["dbu"]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
@@ -301,18 +302,53 @@ def check_utilization(floorplan, macros, core_script, target=UTILIZATION):
         else:
             cell_area += width * height
     utilization = cell_area / (core_area - macro_area)
+    missed = []
     print(f"layout_targets: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2")
     print(f"layout_targets: utilization {100 * utilization:.1f}% at the start of placement")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        fail(f"utilization {100 * utilization:.1f}% is not {100 * target:.1f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        missed.append(f"utilization {100 * utilization:.1f}% is not {100 * UTILIZATION:.1f}% +- "
+                      f"{100 * UTILIZATION_TOLERANCE:.0f}")
+
+    # Read the core script that the flow runs, and the base script that it sources
     setting = None
-    for line in open(core_script):
-        match = re.match(r"\s*set\s+utilization\s+([\d.]+)", line)
-        if match:
-            setting = float(match.group(1))
-    print(f"layout_targets: flow sizes the core for {setting}")
+    fixed = {}
+    scripts = [Path(core_script)]
+    for script in scripts:
+        for line in script.read_text().splitlines():
+            match = re.match(r"\s*set\s+utilization\s+([\d.]+)", line)
+            if match:
+                setting = float(match.group(1))
+            match = re.match(r"\s*set\s+core_(width|height)\s+([\d.]+)\s*$", line)
+            if match:
+                fixed[match.group(1)] = float(match.group(2))
+            if re.match(r"\s*source\s.*core_size\.tcl\]?\s*$", line) and script == Path(core_script):
+                scripts.append(script.parent.parent / "core_size.tcl")
+    print(f"layout_targets: {core_script} sizes the core for {setting}"
+          + (f", then keeps a fixed core of {fixed.get('width')} x {fixed.get('height')} um" if fixed else ""))
     if setting is None or abs(setting - UTILIZATION) > 1e-9:
-        fail(f"the flow sizes the core for {setting}, not {UTILIZATION}")
+        missed.append(f"{core_script} sizes the core for {setting}, not {UTILIZATION}")
+    if fixed:
+        missed.append(f"{core_script} keeps a fixed core of {fixed.get('width')} x {fixed.get('height')} um "
+                      f"in place of one sized for {UTILIZATION}")
+    return missed
+
+
+def report_misses(missed, pending, key):
+    """Fail each miss, unless signoff/pending lists it under the key; a listed key must still miss."""
+    listed = None
+    if key:
+        rows = [line.split(None, 1) for line in Path(pending).read_text().splitlines() if line.strip()]
+        listed = next((row[1] for row in rows if row[0] == key and len(row) > 1), None)
+    if key and listed is None:
+        print(f"layout_targets: {key} is not listed in {pending}")
+    for message in missed:
+        if listed is not None:
+            print(f"layout_targets: MISS {message} (listed in {pending} as {key})")
+        else:
+            fail(message)
+    if listed is not None and not missed:
+        fail(f"{key} is listed in {pending}, but the utilization targets are met: remove the row")
+    return len(missed) if listed is not None else 0
 
 
 # Take the row height from the row pitch, since a DEF row gives only its sites
@@ -625,8 +661,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--flow", default="flow", help="folder of the layout settings")
     parser.add_argument("--chains", type=int, default=9)
-    parser.add_argument("--utilization", type=float, default=UTILIZATION,
-                        help="starting utilization aimed at (release 2.0 keeps release 1.4's outline)")
+    parser.add_argument("--core-script", default=None, help="core size script that the flow runs")
+    parser.add_argument("--pending", default="signoff/pending", help="the list of open items")
+    parser.add_argument("--listed-miss", default=None,
+                        help="key of an open item that lists this layout's utilization miss")
     args = parser.parse_args()
 
     # Read the views and the settings
@@ -648,7 +686,8 @@ def main():
         return 1
 
     print("layout_targets: utilization")
-    check_utilization(floorplan, macros, f"{args.flow}/core_size.tcl", args.utilization)
+    missed = check_utilization(floorplan, macros, args.core_script or f"{args.flow}/core_size.tcl")
+    listed_misses = report_misses(missed, args.pending, args.listed_miss)
     print("layout_targets: keep-outs")
     check_keepouts(placed, macros, halo)
     print("layout_targets: pin sides")
@@ -663,7 +702,7 @@ def main():
     if failures:
         print(f"layout_targets: FAIL {args.placed}, {len(failures)} of the targets above missed")
         return 1
-    print(f"layout_targets: PASS {args.placed}")
+    print(f"layout_targets: PASS {args.placed}" + (f", with the misses listed as {args.listed_miss}" if listed_misses else ""))
     return 0
 
 
