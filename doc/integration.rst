@@ -119,6 +119,17 @@ each reset is bounded to one clk period (8.333 ns) from its pin, without
 clock latency, and has no hold check. Bound the chip's reset paths to the
 pins in the same way.
 
+Releases 1.0 to 1.4 can start the first bursts after rst_n on a stale
+configuration. When the ring is updated while rst_n is low, the clk side
+takes, after the release, a copy that the ring side made before that update,
+and the update follows about 9 ring_clk periods after the release. A burst
+whose first beat is taken meanwhile runs on the old SHIFT, or is framed on
+the old K and A, dropped as malformed and counted in DISCARDS. On these
+releases, update the ring again after rst_n's release and offer the first
+burst no earlier than 16 ring_clk periods after that update (the flush beat
+can go at once). Release 2.0 discards that early copy and takes the
+configuration written last, so it needs no such wait.
+
 Register ring
 -------------
 
@@ -229,24 +240,27 @@ pins, pin order and outline (the sign-off's frozen check holds these against
 release 1.4's routed design), so the abstract's outline and pins and the
 pin table are release 1.4's. ``make r20-handoff`` writes its views into
 build/colobus_spg_2/handoff with the same files as release 1.4's and the
-spare files. What the chip sees change (run r29):
+spare files. What the chip sees change (run r34):
 
-* Power: 73.633 mW at full load by the sign-off's analysis (release 1.4:
+* Power: 73.860 mW at full load by the sign-off's analysis (release 1.4:
   78.555 mW), of which the ten macros take 28.644 mW, as before; the own
-  analysis gives the standard cells 41.029 mW (44.712 mW) and idle 3.1% of
+  analysis gives the standard cells 41.252 mW (44.712 mW) and idle 3.3% of
   that. Both figures take their activity from a run without delays, so
   they leave out glitches. With the typical delays, over one bin period at
-  full load, the standard cells take 27% to 38% more (55.0 to 59.6 mW
-  against 43.2 mW over that window, run r33): budget the chip's supply and
-  heat for the upper figure until a run with inertial delays narrows it.
-* Clock: insertion at the slow corner 1.772 ns (release 1.4: 2.212 ns) and
-  skew 0.415 ns (0.518 ns), from the own clock report. The timing views'
+  full load, the standard cells take 28% to 38% more (55.6 to 60.1 mW
+  against 43.4 mW over that window): budget the chip's supply and heat for
+  the upper figure until a run with inertial delays narrows it.
+* Clock: insertion at the slow corner 1.986 ns (release 1.4: 2.212 ns) and
+  skew 0.537 ns (0.518 ns), from the own clock report. The timing views'
   clock-to-output arcs move with the insertion, so release 2.0's views must
   not be mixed with release 1.4's netlist or SPEF, nor the reverse.
 * Views: the view check compares three copies with flat timing within
-  1.02 ps at slow, 0.90 ps at typical and 0.77 ps at fast (limit 5 ps).
-  Setup slack inside the block is +0.519 ns at the slow corner aged and hold
-  slack +0.061 ns at the fast corner.
+  1.26 ps at slow, 0.82 ps at typical and 0.65 ps at fast (limit 5 ps).
+  Setup slack inside the block is +0.439 ns at the slow corner aged and hold
+  slack +0.081 ns at the fast corner.
+* Reset: a configuration written over the ring while rst_n is low is the
+  one that the first burst after the release uses, and resp_ready rises
+  within 16 ring_clk periods of the release (see Clocks and resets).
 * Scan: the same nine chains on the same ports; the order of flip-flops
   along each chain is release 2.0's own (colobus_spg_scan_order.csv), so a
   pattern set must come from release 2.0's netlist.
@@ -507,5 +521,7 @@ The block leaves these to the chip:
   and their connection to the block's TopMetal1 straps.
 * One clk source for the three copies and its skew between them, and the
   bound on the reset paths to the pins (see Clocks and resets).
+* On releases 1.0 to 1.4, a ring update after each rst_n release and a wait
+  of 16 ring_clk periods from it to the first burst (see Clocks and resets).
 * Drivers, budgets and uncertainty on the ports, which the timing views
   leave out.

@@ -1486,4 +1486,7 @@ tree's cells were spaced 300 um apart (r27, r28); the spare rule of release
 release 1.2's sites, four clusters moved where release 2.0's dense zones lie
 (r27, r29, r20/spare_moves.tsv); and release 1.4's outline is held by
 flow/r20/core_size.tcl, which the base sizing from the smaller netlist had
-missed (r28). The own power goal is missed at 41.029 mW (signoff/pending).
+missed (r28), so the starting utilization is 50.2% against 52%, a miss that
+signoff/pending lists. The own power goal is missed at 41.252 mW (r34,
+signoff/pending). r34 lays release 2.0 out once more with the same
+settings, for the configuration after rst_n (r20/ring.patch).

@@ -352,3 +352,16 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      -
      -
      -
+   * - r34_release_2_0_config_reset
+     - b78a8d8, 24c8266
+     - release 2.0 with r20/ring.patch, laid out once: a configuration
+       written while rst_n is low is used by the first burst (the new bench
+       passes, and fails without the patch); sign-off OPEN on mutants alone,
+       now drawn on release 2.0's RTL; every own check passing, the
+       utilization miss listed; own full-load power 41.252 mW
+     - +0.439
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 2.283 (50.2%)

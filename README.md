@@ -13,14 +13,16 @@ The chip carries three copies, one per carrier.
 Two releases are in use. Release 2.0 is the release for the chip's next
 base-layer tape-out: release 1.4's function, pins, pin order and outline,
 laid out again from its sources with clock gates on the register banks that
-hold, and 8% less standard-cell power by the own analysis (10% by the
-sign-off's). Release 1.4 stays the
-release of the current tape-out and of its metal-only fixes
-(doc/integration.rst, Hand-off views).
+hold, and 8% less standard-cell power by the own analysis (9% by the
+sign-off's). It also takes a configuration written over the ring while rst_n
+is low, which releases 1.0 to 1.4 can miss on the first bursts after the
+release (doc/integration.rst, Clocks and resets, gives the chip's wait for
+those). Release 1.4 stays the release of the current tape-out and of its
+metal-only fixes (doc/integration.rst, Hand-off views).
 
 ![routed release 2.0 layout: SRAM macros dark grey, lane array blue, transform orange, loader and raw store green, bin buffer purple, output stage cyan, control and ring red, clock trunks black, spare clusters yellow](doc/layout_2.png)
 
-The routed release 2.0 layout (run r29, drawn by `make r20-picture` with
+The routed release 2.0 layout (run r34, drawn by `make r20-picture` with
 scripts/layout_picture.py): SRAM macros in dark grey, and the standard-cell
 area coloured by the unit that owns most of the registers in each 15 um
 tile (lane array blue, transform orange, loader and raw store green, bin
@@ -30,17 +32,15 @@ root-level clock gates in the middle of the lane band and out to each unit.
 The yellow squares mark the 59 spare cell clusters.
 
 **Release 2.0 is not signed off.** Its whole sign-off (`signoff run
-signoff/colobus_spg_2.toml`, run r29 on the layout of commit 40041dc, which
-commit 29e7894 records) ends SIGNOFF OPEN with one class open, mutants,
-whose draw and survivors are release 1.4's since release 2.0 is judged with
-release 1.4's design file (the row in signoff/pending starts with "tool:");
-29 checks pass. Every own check on the release 2.0 layout passes. One goal
-of the plan is missed after three attempts and stays in signoff/pending:
-the own full-load standard-cell power, 41.029 mW against 40.2 mW. A clean `make signoff` of the six releases at commit 29e7894 (run r30,
-138 minutes) built releases 1.0 to 1.4 byte for byte as in r25 and release
-2.0 as in r29; each sign-off ended open on mutants alone (release 2.0 with
-30 checks passed, its record check included), and of the own checks only
-the trunk report of releases 1.0 to 1.2 failed, as before.
+signoff/colobus_spg_2.toml`, run r34 on the layout of commit b78a8d8, with
+the configuration reset mend) ends SIGNOFF OPEN with one class open,
+mutants, drawn on release 2.0's own RTL (the row in signoff/pending starts
+with "tool:"); 29 checks pass, and the record check, which that run wrote,
+passes on the next. Every own check on the release 2.0 layout passes, the
+layout targets with one listed miss: release 1.4's frozen outline starts
+placement at 50.2% against the required 52%. One goal of the plan is missed
+after three attempts and stays in signoff/pending: the own full-load
+standard-cell power, 41.252 mW against 40.2 mW.
 The sign-off itself (the `signoff` command) is the project's sign-off; only
 its SIGNOFF PASS signs a release off.
 
@@ -51,24 +51,26 @@ fast_1p32V_m40C, power at typ_1p20V_25C on the workload run.
 
 | target | goal or limit | release 2.0 | release 1.4 | run, commit |
 |---|---|---|---|---|
-| standard-cell power, own analysis, full load | 40.2 mW or less (a goal of the plan) | 41.029 mW, missed (signoff/pending) | 44.712 mW | r29 own idle-power check, 40041dc; attempts r27, r28 |
-| standard-cell power, sign-off (power_mw less macro_power_mw) | 45.4 mW or less | 44.988 mW (power_mw 73.633, macros 28.644) | 49.911 mW (78.555) | r29 sign-off, 40041dc |
-| cell area | 667,718 um2 or less | 650,220 um2 | 667,717 um2 | r29 sign-off, 40041dc |
-| outline, pins, pin order | release 1.4's | kept, frozen check 3 of 3 (1735.20 x 1375.92 um) | | r29 sign-off, 40041dc |
-| routed setup slack, slow corner aged | +0.25 ns or more (margin for metal-only fixes) | +0.519 ns | +0.582 ns | r29 sign-off, 40041dc |
-| routed hold slack, fast corner | 0 or more | +0.061 ns | +0.059 ns | r29 sign-off, 40041dc |
-| data and clock transition, slow corner | 0.8 ns, 0.4 ns | met (electrical, 19 of 19 items) | met | r29 sign-off, 40041dc |
-| clock insertion and skew, slow corner | 3.0 ns and 0.6 ns or less | 1.772 ns, 0.415 ns | 2.212 ns, 0.518 ns | r29 own clock report, 40041dc; r25 |
-| clock trunks | Metal4 and Metal5, double width and spacing beyond 7.5 um of a pin | passing, longest taper 3.30 um | passing | r29 own trunk report, 40041dc |
-| static IR drop, worst rail | 2.5% or less | 0.35% (VSS), 0.23% (VDD) | 0.42% | r29 sign-off, 40041dc |
-| idle standard-cell power | 15% of full load or less | 3.1% (1.290 mW against 41.029 mW) | 3.2% | r29 own idle-power check, 40041dc |
-| standard-cell power with the typical delays, one bin period at full load | none (for the chip's power budget) | 55.0 to 59.6 mW against 43.2 mW at zero delay over the window (+27% to +38%, glitches) | not measured | r33 `make r20-glitch-power`, 88e9b28 on the layout of 40041dc |
-| cells without fill: synthesized, timing repair, clock tree, hold, all | about 31,000 at synthesis | 29,787, 5,465, 1,028, 1,367; 41,628 with 1,121 spares and ties | 31,833, 5,322, 1,215, 1,719; 42,757 and 1,121 spares | r29 own census, 40041dc; r25 |
-| spares | release 1.2's 59 clusters, reach 150 um, 100 um in dense zones | 59 clusters, 826 spares and 295 ties, all unused; reach 148.6 um, 97.4 um in the dense zones (4 clusters moved, r20/spare_moves.tsv) | as release 1.2 | r29 own spare report, 40041dc |
-| DRC, LVS, antennas | clean | clean (DRC without density, SRAMs black boxes) | clean | r29 sign-off, 40041dc |
-| function | release 1.4's bench and equivalence | 16 of 16 bench items on release 2.0's RTL; routed netlist equal to release 1.4's RTL (sign-off, scan_en and test_mode low) and to release 2.0's RTL (own proof) | | 11cae4a; r29 sign-off and own proof, 40041dc |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open, signoff/pending), as release 1.4 | 23 of 30 | r29 sign-off, 40041dc |
-| hand-off views against flat timing | within 5 ps | 1.02 ps slow, 0.90 ps typical, 0.77 ps fast | 2.94, 2.10, 1.58 ps | r29 view check, 40041dc |
+| standard-cell power, own analysis, full load | 40.2 mW or less (a goal of the plan) | 41.252 mW, missed (signoff/pending) | 44.712 mW | r34 own idle-power check, b78a8d8; attempts r27 to r29 |
+| standard-cell power, sign-off (power_mw less macro_power_mw) | 45.4 mW or less | 45.216 mW (power_mw 73.860, macros 28.644) | 49.911 mW (78.555) | r34 sign-off, b78a8d8 |
+| cell area | 667,718 um2 or less | 650,248 um2 | 667,717 um2 | r34 sign-off, b78a8d8 |
+| starting utilization | 52% (plus or minus one point) | 50.2%, missed (signoff/pending): release 1.4's frozen outline | 51.7% (release 1.0's placement) | r34 layout targets, b78a8d8 |
+| outline, pins, pin order | release 1.4's | kept, frozen check 3 of 3 (1735.20 x 1375.92 um) | | r34 sign-off, b78a8d8 |
+| routed setup slack, slow corner aged | +0.25 ns or more (margin for metal-only fixes) | +0.439 ns | +0.582 ns | r34 sign-off, b78a8d8 |
+| routed hold slack, fast corner | 0 or more | +0.081 ns | +0.059 ns | r34 sign-off, b78a8d8 |
+| data and clock transition, slow corner | 0.8 ns, 0.4 ns | met (electrical, 19 of 19 items) | met | r34 sign-off, b78a8d8 |
+| clock insertion and skew, slow corner | 3.0 ns and 0.6 ns or less | 1.986 ns, 0.537 ns | 2.212 ns, 0.518 ns | r34 own clock report, b78a8d8; r25 |
+| clock trunks | Metal4 and Metal5, double width and spacing beyond 7.5 um of a pin | passing, longest taper 6.09 um | passing | r34 own trunk report, b78a8d8 |
+| static IR drop, worst rail | 2.5% or less | 0.25% (VDD), 0.21% (VSS) | 0.42% | r34 sign-off, b78a8d8 |
+| idle standard-cell power | 15% of full load or less | 3.3% (1.354 mW against 41.252 mW) | 3.2% | r34 own idle-power check, b78a8d8 |
+| standard-cell power with the typical delays, one bin period at full load | none (for the chip's power budget) | 55.6 to 60.1 mW against 43.4 mW at zero delay over the window (+28% to +38%, glitches) | not measured | r34 `make r20-glitch-power`, b78a8d8 |
+| cells without fill: synthesized, timing repair, clock tree, hold, all | about 31,000 at synthesis | 29,722, 5,857, 1,074, 1,463; 41,765 with 1,121 spares and ties | 31,833, 5,322, 1,215, 1,719; 42,757 and 1,121 spares | r34 own census, b78a8d8; r25 |
+| spares | release 1.2's 59 clusters, reach 150 um, 100 um in dense zones | 59 clusters, 826 spares and 295 ties, all unused; reach 148.6 um, 97.4 um in the dense zones (4 clusters moved, r20/spare_moves.tsv) | as release 1.2 | r34 own spare report, b78a8d8 |
+| DRC, LVS, antennas | clean | clean (DRC without density, SRAMs black boxes) | clean | r34 sign-off, b78a8d8 |
+| function | release 1.4's bench and equivalence | 16 of 16 bench items on release 2.0's RTL; routed netlist equal to release 2.0's RTL (sign-off, scan_en and test_mode low, and own proof) | | r34 sign-off and own proof, b78a8d8 |
+| configuration written while rst_n is low | used by the first burst after the release; resp_ready within 16 ring_clk periods of the release | 4 of 4 runs of the configuration reset bench, 46 rounds (resp_ready 7.62 to 8.52 periods after the release); all 4 fail without the mend | the first bursts can miss it (doc/integration.rst) | r34 `make r20-config-reset` and its self-test, b78a8d8 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open, signoff/pending), 18 of 20 | 23 of 30 | r34 sign-off, b78a8d8 |
+| hand-off views against flat timing | within 5 ps | 1.26 ps slow, 0.82 ps typical, 0.65 ps fast | 2.94, 2.10, 1.58 ps | r34 view check, b78a8d8 |
 
 ## Release 2.0
 
@@ -81,10 +83,19 @@ changes:
   existing kind (sg13g2_slgcp_1, test enable on test_mode) on the register
   banks that hold for almost every clock: the loader's twelve words, each
   lane's hold and walker registers, and the drain's scaled and entry
-  registers. The gated registers take exactly the values they took before;
-  release 1.4's locked bench passes on the patched RTL (`make
-  signoff-function-r20`), and the sign-off proves the routed netlist equal
-  to release 1.4's RTL.
+  registers. The gated registers take exactly the values they took before,
+  and release 1.4's locked bench passes on the patched RTL (`make
+  signoff-function-r20`).
+* RTL: r20/ring.patch makes the clk side acknowledge, without a copy, a
+  configuration request that is already high at its first sample after
+  rst_n, and copy the next one, so the ring side sends its configuration
+  again after the release (doc/interface.rst, Resets). A configuration
+  written while rst_n is low is then the one that the first burst uses.
+  The configuration reset bench shows it (`make r20-config-reset`), and its
+  runs fail with the patch taken off (`make r20-config-reset-selftest`).
+  The sign-off judges release 2.0 with its own design file, whose RTL is
+  release 1.4's with both patches, and runs that bench beside the locked
+  one for coverage and mutants.
 * Layout: `make r20-layout` runs the flow with flow/r20/config.mk from
   synthesis to GDS: release 1.4's outline and pins, the spare clusters on
   release 1.2's sites (held free from global placement and filled after
@@ -94,19 +105,21 @@ changes:
   sign-off's goal of 0.25 ns keeps the margin for later fixes (r27 to r29).
   Releases 1.0 to 1.4 keep their settings and build as before.
 
-The own full-load standard-cell power is 41.029 mW, 3.68 mW (8.2%) below
-release 1.4, against a goal of 40.2 mW: the clock gates took 2.53 mW from
-the flip-flops, the gated leaves and the spaced tree 1.26 mW from the clock
-network, and the combinational cells stayed at release 1.4's level (17.254
-against 17.148 mW). The sign-off's figure, which counts the
-scan flip-flops' clock pins about twice, is 44.988 mW, 4.92 mW below release
-1.4 and within its limit. What limits the own figure is in signoff/pending
-and r28: the bin buffer's 320-bit row to every lane (about 3.5 mW of repair
-buffers on wires that the floorplan sets), the clock tree's leaves (about
-3.3 mW at the library's fanout limit of 8) and the delay cells before the
-bin SRAMs' 0.387 ns hold time (731 cells, 0.745 mW). r32 finds no cause left
-that pays the 0.83 mW still missing without moving the bin buffer or the
-lanes, so no fourth layout attempt was made.
+The own full-load standard-cell power is 41.252 mW (r34), 3.46 mW (7.7%)
+below release 1.4, against a goal of 40.2 mW. On r29's layout, which read
+41.029 mW, the clock gates took 2.53 mW from the flip-flops, the gated
+leaves and the spaced tree 1.26 mW from the clock network, and the
+combinational cells stayed at release 1.4's level. The sign-off's figure,
+which counts the scan flip-flops' clock pins about twice, is 45.216 mW,
+4.70 mW below release 1.4 and within its limit. What limits the own figure
+is in signoff/pending and r28: the bin buffer's 320-bit row to every lane
+(about 3.5 mW of repair buffers on wires that the floorplan sets), the clock
+tree's leaves (about 3.3 mW at the library's fanout limit of 8) and the
+delay cells before the bin SRAMs' 0.387 ns hold time (0.745 mW on r29's
+layout). r32 finds no cause left that pays what is missing without moving
+the bin buffer or the lanes, so no fourth attempt was made; r34 lays the
+release out once more, with the same settings, only for the configuration
+reset mend.
 
 Closed in release 2.0: every check of its sign-off but mutants; the goals of
 its locked limits (sign-off power, cell area, setup margin); the own checks
@@ -117,23 +130,30 @@ scan shift through every chain, reset outputs, derates, idle power and its
 self-test); the activity check on release 2.0's RTL and its self-test
 (`make r20-activity-check`, r31: the six root-level gates as in release
 1.4, and each of the 30 bank gates open on at least one and at most an
-eighth of its clock's edges in the workload run, 0.19% to 6.65% read); the hand-off views with the view check and its self-test at
-slow, typical and fast, and the spare files.
+eighth of its clock's edges in the workload run, 0.19% to 6.65% read, and
+passing again in r34); the configuration reset bench and its self-test
+(r34); the hand-off views with the view check and its self-test at slow,
+typical and fast, and the spare files.
 
 Open in release 2.0, with its best figure and cause:
 
-* Mutants: 23 of 30 against 26, release 1.4's draw and survivors (the row
-  in signoff/pending starts with "tool:"). The bank clock gates are not in
-  the draw, which is made on release 1.4's RTL.
-* The own full-load power goal: 41.029 mW against 40.2 mW after three
+* Mutants: 23 of 30 against 26 (18 of 20 in control logic, passing),
+  drawn on release 2.0's RTL since r34; the seven survivors of the main
+  draw are release 1.4's (the row in signoff/pending starts with "tool:").
+* The own full-load power goal: 41.252 mW against 40.2 mW after three
   attempts (the row in signoff/pending has no colon). The best figure,
   40.616 mW (r28), came from a layout that failed the own trunk and spare
   reports.
+* Starting utilization: 50.2% against the required 52% (plus or minus one
+  point), since release 1.4's frozen outline holds a netlist that the clock
+  gates made smaller and no logic may be added to reach a size. The layout
+  targets read the core script that release 2.0 runs and report the miss
+  as listed (the row in signoff/pending has no colon).
 * Glitch power: every power figure, the sign-off's and the own, takes its
   activity from a run without delays. With the typical delays, over one
-  bin period at full load, the standard cells take 27% to 38% more (55.0 to
-  59.6 mW against 43.2 mW at zero delay over that window; `make
-  r20-glitch-power`, r33). The range is wide because the simulator passes
+  bin period at full load, the standard cells take 28% to 38% more (55.6 to
+  60.1 mW against 43.4 mW at zero delay over that window; `make
+  r20-glitch-power`, r34; r33 on r29's layout read 27% to 38%). The range is wide because the simulator passes
   pulses of any width, and the run keeps the clock trees and output paths
   without delays. No limit is set on this figure; doc/integration.rst
   gives it to the chip's power budget.
@@ -187,11 +207,20 @@ the root-level clock gates to their strong buffers, which run on Metal3 (a
 listed miss in each of those releases' sections below), and passes on
 releases 1.3 and 1.4, whose every own check passes (run r25, a clean `make
 signoff` of the five releases at commit efb9592, whose last four sign-offs
-ran side by side; r23 for the four releases at 6e5415c). The figures below are those
+ran side by side; r23 for the four releases at 6e5415c; r30 built them
+again byte for byte at commit 29e7894). The figures below are those
 of release 1.0, from `make signoff` on a clean checkout of commit 9933f67
 (run r13), whose layout is that of r07 and r08 (commit 29adcc5), unless the
 row names another run. The release run r14 (commit fa24c3a) measured the
 sign-off figures and own checks again. runs/ has the records.
+
+Releases 1.0 to 1.4 carry a fault that release 2.0 mends (r34): a
+configuration written over the ring while rst_n is low can miss the first
+bursts after the release, which then run on the configuration from before
+the reset or are dropped as malformed. No metal-only fix is made for
+release 1.4. doc/integration.rst (Clocks and resets) gives what the chip
+must do on these releases: update the ring again after rst_n's release, and
+send the first burst no earlier than 16 ring_clk periods after that update.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -571,7 +600,7 @@ Open in release 1.4, with its best figure and cause:
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: model self-check, the committed vectors against their generator, sign-off of lock, design, bench, coverage and mutants, the activity check and its self-test, and release 2.0's flow through detailed placement with equivalence of the placed netlist, the floorplan and scan target check and its self-test, and the early sign-off on the placed DEF (release 1.0's own flow through placement left CI when release 2.0's joined, since with both CI ran about 20 minutes; release 1.0 still builds to GDS in `make signoff`) |
+| `make ci` | the CI checks: model self-check, the committed vectors (tests/cases and tests/cases/config_reset) against their generators, sign-off of lock, design, bench, coverage and mutants, the activity check and its self-test, and release 2.0's flow through detailed placement with equivalence of the placed netlist, the floorplan and scan target check and its self-test, and the early sign-off on the placed DEF (release 1.0's own flow through placement left CI when release 2.0's joined, since with both CI ran about 20 minutes; release 1.0 still builds to GDS in `make signoff`) |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make cts`, `make route`, `make gds` | clock tree, routing and the merged GDS |
 | `make signoff` | the six releases from a clean checkout: release 1.0 to GDS, release 1.1 by its ECO, release 1.2 by its spare stage, release 1.3 by its trunk stage, release 1.4 by its metal-only fix and release 2.0 from its own sources to GDS; the six sign-offs in the background, three at a time on 4 threads each (SIGNOFF_PARALLEL, SIGNOFF_THREADS), release 2.0's first, each into build/signoff/NAME; the project's own checks on the six layouts one after the other (`make own-routed`, `make eco-own-routed`, `make spare-own-routed`, `make trunk-own-routed`, `make fix-own-routed`, `make r20-own-routed`); and last the verdicts and the list of own checks that failed |
@@ -588,11 +617,12 @@ Open in release 1.4, with its best figure and cause:
 | `make handoff`, `make view-check`, `make view-check-selftest` | the hand-off views of the routed block, and their check in a harness of three copies against flat timing |
 | `make synth-units`, `make cell-census` | the cell count by unit, and the cells that each layout step adds |
 | `make picture` | the release 1.4 layout picture (Releases 1.0 to 1.4), drawn from the routed release 1.4 DEF with the used cluster marked |
-| `make r20-layout` | release 2.0: patch a copy of release 1.4's sources with r20/rtl.patch (the bank clock gates), synthesize it and lay it out to GDS with flow/r20/config.mk, into `build/colobus_spg_2/` |
+| `make r20-layout` | release 2.0: patch a copy of release 1.4's sources with r20/rtl.patch (the bank clock gates) and r20/ring.patch (the configuration after rst_n), synthesize it and lay it out to GDS with flow/r20/config.mk, into `build/colobus_spg_2/` |
 | `make r20-own-routed`, `make r20-handoff`, `make signoff-function-r20`, `make r20-picture` | the own checks and the hand-off views with their check for release 2.0, release 1.4's locked bench on release 2.0's RTL, and the layout picture above |
 | `make r20-cts-power`, `make r20-census` | the own full-load and idle power after the tree step, and the cells by step of release 2.0 |
 | `make r20-glitch-power`, `make r20-glitch-power-selftest` | the standard-cell power of release 2.0 over one bin period at full load without and with the typical delays (toggle counters on every cell output, scripts/glitch_power.py), and its self-test with one instance renamed in the delays |
 | `make r20-activity-check`, `make r20-activity-check-selftest` | the activity check on release 2.0's RTL, with r20/probes.patch telling the root-level gates from the 30 bank gates and bounding how often each bank gate opens, and its self-test on two damaged copies |
+| `make r20-config-reset`, `make r20-config-reset-selftest` | the configuration reset bench (tb/colobus_spg_config_reset_tb.sv, tb/config_reset_check.sh) on release 2.0's RTL, and on the same RTL with r20/ring.patch taken off, where it must fail |
 
 `make ci` also runs, for release 1.1, the patched model's check, the
 patched vectors against their generator, the sign-off of lock, design and
@@ -600,7 +630,7 @@ bench of its configuration, and its activity check, for releases 1.2
 and 1.3 the sign-off of lock and design of their configurations, and for
 release 1.4 the patched model's check, the sign-off of lock and design of
 its configuration and its activity check, and for release 2.0 its activity
-check with its self-test and (`make ci-r20`) the sign-off of lock and design of its configuration, its flow
+check and the configuration reset bench, each with its self-test, and (`make ci-r20`) the sign-off of lock and design of its configuration, its flow
 through detailed placement, the placed netlist proved against release 2.0's
 RTL, the layout targets with their self-test and the early sign-off of the
 placed design.
