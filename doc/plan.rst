@@ -1489,4 +1489,7 @@ flow/r20/core_size.tcl, which the base sizing from the smaller netlist had
 missed (r28), so the starting utilization is 50.2% against 52%, a miss that
 signoff/pending lists. The own power goal is missed at 41.252 mW (r34,
 signoff/pending). r34 lays release 2.0 out once more with the same
-settings, for the configuration after rst_n (r20/ring.patch).
+settings, for the configuration after rst_n (r20/ring.patch), and from then
+on the sign-off judges release 2.0 with its own design file, whose RTL has
+both patches, since the routed netlist no longer equals release 1.4's RTL;
+the mutants are then drawn on release 2.0's RTL.
