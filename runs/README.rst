@@ -365,3 +365,15 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (50.2%)
+   * - r35_make_signoff_six
+     - d8d022a
+     - clean make signoff of the six releases (74 min): releases 1.0 to 1.4
+       byte for byte as in r25 and r30, release 2.0 as in r34; every
+       sign-off open on mutants alone (release 1.4 now 24 of 30); own checks
+       failing only on the trunk report of releases 1.0 to 1.2
+     -
+     -
+     -
+     -
+     -
+     -

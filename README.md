@@ -40,7 +40,12 @@ passes on the next. Every own check on the release 2.0 layout passes, the
 layout targets with one listed miss: release 1.4's frozen outline starts
 placement at 50.2% against the required 52%. One goal of the plan is missed
 after three attempts and stays in signoff/pending: the own full-load
-standard-cell power, 41.252 mW against 40.2 mW.
+standard-cell power, 41.252 mW against 40.2 mW. A clean `make signoff` of
+the six releases at commit d8d022a (run r35, 74 minutes) built release 2.0
+byte for byte as in r34 and releases 1.0 to 1.4 as in r25 and r30; each
+sign-off ended open on mutants alone (release 2.0 with 30 checks passed,
+its record check included), and of the own checks only the trunk report of
+releases 1.0 to 1.2 failed, as before.
 The sign-off itself (the `signoff` command) is the project's sign-off; only
 its SIGNOFF PASS signs a release off.
 
@@ -69,7 +74,7 @@ fast_1p32V_m40C, power at typ_1p20V_25C on the workload run.
 | DRC, LVS, antennas | clean | clean (DRC without density, SRAMs black boxes) | clean | r34 sign-off, b78a8d8 |
 | function | release 1.4's bench and equivalence | 16 of 16 bench items on release 2.0's RTL; routed netlist equal to release 2.0's RTL (sign-off, scan_en and test_mode low, and own proof) | | r34 sign-off and own proof, b78a8d8 |
 | configuration written while rst_n is low | used by the first burst after the release; resp_ready within 16 ring_clk periods of the release | 4 of 4 runs of the configuration reset bench, 46 rounds (resp_ready 7.62 to 8.52 periods after the release); all 4 fail without the mend | the first bursts can miss it (doc/integration.rst) | r34 `make r20-config-reset` and its self-test, b78a8d8 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open, signoff/pending), 18 of 20 | 23 of 30 | r34 sign-off, b78a8d8 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open, signoff/pending), 18 of 20 | 24 of 30 (r35) | r34 sign-off, b78a8d8; r35 |
 | hand-off views against flat timing | within 5 ps | 1.26 ps slow, 0.82 ps typical, 0.65 ps fast | 2.94, 2.10, 1.58 ps | r34 view check, b78a8d8 |
 
 ## Release 2.0
@@ -562,7 +567,7 @@ release 1.3.
 | idle standard-cell power | 15% of full load or less | 3.2% (1.418 mW against 44.712 mW) | r24; r25 own idle-power check, efb9592 |
 | masks changed | Metal1 to Metal5 and Via1 to Via4 at most | Metal2 to Metal5 and Via1 to Via4 (eight); Metal1, TopVia1, TopMetal1, the power grid and every base layer unchanged | r24; r25 layer comparison, efb9592 |
 | spare reach | kept | 148.6 um, 97.4 um in the zones, over the unused spares | r24; r25 own spare report, efb9592 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open, signoff/pending), 19 of 20; the one draw in the new logic caught | r24, aadedbf; r25, efb9592 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open, signoff/pending), 19 of 20; the one draw in the new logic caught | r24, aadedbf; r35, d8d022a |
 | hand-off views against flat timing | within 5 ps | 2.94 ps slow, 2.10 ps typical, 1.58 ps fast | r24 view check, dd80c12 |
 
 Closed in release 1.4: the change of function with its bench (the new run
@@ -579,8 +584,10 @@ check on release 1.4's sources, and the hand-off views with their check.
 
 Open in release 1.4, with its best figure and cause:
 
-* Mutants: 23 of 30 against 26 on release 1.4's sources; every survivor is
-  release 1.0's or 1.1's (the row in signoff/pending starts with "tool:").
+* Mutants: 24 of 30 against 26 on release 1.4's sources (r35, since the
+  check now proves the lost reset of u_control.drain_final equivalent);
+  every survivor is release 1.0's or 1.1's (the row in signoff/pending
+  starts with "tool:").
 * As in release 1.3: no metal density or fill check at block level, SRAMs
   as black boxes in DRC and LVS, no glitch power, and no chip-level run has
   read the views. The derivative build's use of flow/clock_pairs.tcl has
