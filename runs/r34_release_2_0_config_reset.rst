@@ -171,7 +171,7 @@ now read flow/r20/core_size.tcl and aim at 52%:
 Without the key the same run fails on both items, and with the key but no
 row in signoff/pending it fails as well.
 
-Not run here: make signoff of the six releases (see the README for the
-last clean one), and no metal-only fix for release 1.4, whose integration
-notes give the chip's workaround. The hand-off views were written one
+Not run here: make signoff of the six releases, which r35 ran on a clean
+clone afterwards. No metal-only fix was made for release 1.4, whose
+integration notes give the chip's workaround. The hand-off views were written one
 corner a session, as before.
