@@ -38,12 +38,13 @@ foreach inst [$block getInsts] {
 # Read the routing settings of the stages on a routed block (layers and resources, with reasons)
 source [file join [file dirname [info script]] .. flow eco_route.tcl]
 
-# Time the 1.0 design as routed
-# Repair later aims every changed path at this slack, so that the ECO costs no 1.0 margin.
+# Time the start design as routed (release 1.0 unless ECO_START_NAME names another)
+# Repair later aims every changed path at this slack, so that the ECO costs no margin of the start.
+set start_name [expr {[info exists ::env(ECO_START_NAME)] ? $::env(ECO_START_NAME) : "1.0"}]
 extract_parasitics -for_timing -ext_model_file [need ECO_PLATFORM]/rcx_patterns.rules
 set start_setup [sta::worst_slack -max]
 set start_hold [sta::worst_slack -min]
-puts [format "eco_layout: 1.0 design setup %.3f ns, hold %.3f ns" $start_setup $start_hold]
+puts [format "eco_layout: %s design setup %.3f ns, hold %.3f ns" $start_name $start_setup $start_hold]
 
 # Record each net's pins
 proc net_pins {net} {
@@ -262,7 +263,7 @@ foreach inst $new_insts {
 pull_cells $new_logic
 
 
-# Hold every 1.0 cell and every net that the ECO left as it was
+# Hold every cell of the start and every net that the ECO left as it was
 # Repair then sizes and buffers only the new cells and the nets that gained or lost a pin.
 set touched 0
 foreach net [$block getNets] {
@@ -278,7 +279,7 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
-puts "eco_layout: $touched nets new or changed, every other net and every 1.0 cell held"
+puts "eco_layout: $touched nets new or changed, every other net and every $start_name cell held"
 
 # Place and route globally what changed, and repair its transitions and loads
 # Setup repair waits for the extracted wires, since the global route's estimate reads setup about
@@ -288,7 +289,7 @@ puts "eco_layout: global route $result"
 estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
 
-# Route and extract, repair setup against the 1.0 slack and hold, then route again
+# Route and extract, repair setup against the start slack and hold, then route again
 set route_args $eco_detailed_route_args
 set extract_args [list -ext_model_file [need ECO_PLATFORM]/rcx_patterns.rules]
 set result [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
