@@ -1,5 +1,6 @@
 # Release 2.0: release 1.4's function laid out again from its sources, with clock gates on the banks
-# that hold, the spare clusters and the facing trunk drivers made by the flow
+# that hold, the spare clusters and the facing trunk drivers made by the flow, and the configuration
+# reset mend put in as an ECO on that routed database
 
 R20_BUILD ?= build/r20
 R20_SRC = $(R20_BUILD)/src
@@ -12,6 +13,21 @@ R20_FLOW_BUILD = $(R20_BUILD)/flow
 R20_RESULTS = $(abspath $(R20_FLOW_BUILD))/orfs/results/ihp-sg13g2/colobus_spg/$(VARIANT)
 R20_LOGS = $(abspath $(R20_FLOW_BUILD))/orfs/logs/ihp-sg13g2/colobus_spg/$(VARIANT)
 R20_REPORTS = $(abspath $(R20_FLOW_BUILD))/orfs/reports/ihp-sg13g2/colobus_spg/$(VARIANT)
+
+# The sources that the flow lays out: release 1.4's with r20/rtl.patch alone
+R20_BASE_SRC = $(R20_BUILD)/base_src
+R20_BASE_PATCHES := r20/rtl.patch
+R20_BASE_RTL_FILES = $(addprefix $(R20_BASE_SRC)/,$(RTL_FILES))
+
+# The ECO: release 2.0's RTL synthesized, the routed design's chains given to it, and the routed
+# database changed to match
+R20_ECO_BUILD = $(R20_BUILD)/eco
+R20_ECO_SYNTH = $(R20_ECO_BUILD)/synth/lanes$(LANES)/colobus_spg.v
+R20_ECO_VARIANT = $(VARIANT)_ring
+R20_ECO_RESULTS = $(abspath $(R20_FLOW_BUILD))/orfs/results/ihp-sg13g2/colobus_spg/$(R20_ECO_VARIANT)
+R20_ECO_LOGS = $(abspath $(R20_FLOW_BUILD))/orfs/logs/ihp-sg13g2/colobus_spg/$(R20_ECO_VARIANT)
+R20_FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+R20_HOLD_MARGIN := 0.1
 
 # Stage scripts of release 2.0, for the stamps that redo a stage when its scripts change
 R20_STAGE_SCRIPTS := \
@@ -26,70 +42,140 @@ R20_STAGE_SCRIPTS := \
 
 # Release 1.4's outline holds release 2.0's smaller netlist below the starting utilization of 52%, a
 # miss that signoff/pending lists and the layout targets report
-R20_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(R20_FLOW_BUILD) RTL_FILES="$(R20_RTL_FILES)" \
+R20_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(R20_FLOW_BUILD) RTL_FILES="$(R20_BASE_RTL_FILES)" \
     FLOW_CONFIG=$(R20_FLOW_CONFIG) STAGE_SCRIPTS="$(R20_STAGE_SCRIPTS)" DESIGN_OUT=$(R20_OUT) \
     SIGNOFF_CONFIG=$(R20_SIGNOFF) LAYOUT_TARGET_CORE_SCRIPT=flow/r20/core_size.tcl \
     LAYOUT_TARGET_LISTED_MISS=colobus_spg_2.starting_utilization
 
-.PHONY: r20-src r20-synth r20-place r20-ci r20-cts r20-grt r20-layout r20-signoff r20-early r20-equiv
-.PHONY: r20-own-routed r20-handoff r20-census r20-power-roles signoff-function-r20
+.PHONY: r20-src r20-base-src r20-synth r20-place r20-ci r20-cts r20-grt r20-base-layout r20-eco-synth r20-layout
+.PHONY: r20-signoff r20-early r20-equiv r20-own-routed r20-handoff r20-census r20-power-roles signoff-function-r20
 
-# Copy release 1.4's sources and apply release 2.0's patch
-$(R20_BUILD)/src.sha256: FORCE $(FIX_SRC)/applied
-	@$(call update_stamp,$@,$(FIX_BUILD)/src.sha256 $(R20_PATCHES))
+# Copy release 1.4's sources and apply a list of release 2.0's patches: $(1) folder, $(2) stamp, $(3) patches
+define r20_sources
+$(2): FORCE $(FIX_SRC)/applied
+	@$$(call update_stamp,$$@,$(FIX_BUILD)/src.sha256 $(3))
 
-$(R20_SRC)/applied: $(R20_BUILD)/src.sha256
-	@rm -rf $(R20_SRC) && mkdir -p $(R20_SRC)
-	@cp -r $(FIX_SRC)/. $(R20_SRC)/ && rm -f $(R20_SRC)/applied
-	@for patch in $(R20_PATCHES); do \
-	    patch -d $(R20_SRC) -p1 --quiet --no-backup-if-mismatch --forward < $$patch \
-	        || { echo "r20: $$patch does not apply"; exit 1; }; \
+$(1)/applied: $(2)
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp -r $(FIX_SRC)/. $(1)/ && rm -f $(1)/applied
+	@for patch in $(3); do \
+	    patch -d $(1) -p1 --quiet --no-backup-if-mismatch --forward < $$$$patch \
+	        || { echo "r20: $$$$patch does not apply"; exit 1; }; \
 	done
-	@sed 's|build/fix/src/|$(R20_SRC)/|g' fix/design.json > $(R20_SRC)/design.json
-	@echo "r20: release 1.4's sources patched for release 2.0 in $(R20_SRC)"
-	@touch $@
+	@sed 's|build/fix/src/|$(1)/|g' fix/design.json > $(1)/design.json
+	@echo "r20: release 1.4's sources patched with $(3) in $(1)"
+	@touch $$@
+endef
+$(eval $(call r20_sources,$(R20_SRC),$(R20_BUILD)/src.sha256,$(R20_PATCHES)))
+$(eval $(call r20_sources,$(R20_BASE_SRC),$(R20_BUILD)/base_src.sha256,$(R20_BASE_PATCHES)))
 
 r20-src: $(R20_SRC)/applied
+r20-base-src: $(R20_BASE_SRC)/applied
 
 # Run the locked bench of release 1.4 on release 2.0's RTL
 signoff-function-r20: r20-src
 	signoff run signoff/colobus_spg_2_rtl.toml --only lock,design,bench -j 6 --out build/signoff/function_r20
 
-# Build release 2.0 stage by stage
-r20-synth: r20-src
+# Lay out the base stage by stage
+r20-synth: r20-base-src
 	@$(R20_FLOW) flow-synth
 
-r20-place: r20-src
+r20-place: r20-base-src
 	@$(R20_FLOW) flow-place
 
-r20-ci: r20-src
+r20-ci: r20-base-src
 	@$(R20_FLOW) flow-ci
 
-r20-cts: r20-src
+r20-cts: r20-base-src
 	@$(R20_FLOW) flow-cts
 
-r20-grt: r20-src
+r20-grt: r20-base-src
 	@$(R20_FLOW) flow-grt
 
-r20-layout: r20-src
-	@$(R20_FLOW) flow-layout
-	cp $(R20_RESULTS)/6_final.v $(R20_OUT)/final.v
+r20-base-layout: r20-base-src
+	@$(R20_FLOW) flow-final
+
+# Synthesize release 2.0's RTL with the frozen settings
+r20-eco-synth: r20-src
+	@$(MAKE) --no-print-directory flow-synth FLOW_BUILD=$(R20_ECO_BUILD) RTL_FILES="$(R20_RTL_FILES)"
+
+# Give the synthesized netlist the routed base's chains and carry its spares over
+# Each new register joins its chain between two registers of its own unit, whose outputs hold still
+# in function, rather than beside a busy register of another unit.
+$(R20_ECO_BUILD)/layout_base.v: $(R20_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	@NETLIST_LEFS="$(SYNTH_LEFS)" NETLIST_DEF=$< NETLIST_VERILOG=$@ \
+	    $(LAYOUT_RUN) scripts/def_netlist.tcl > $(R20_ECO_BUILD)/layout_base.log 2>&1 \
+	    || { tail -5 $(R20_ECO_BUILD)/layout_base.log; exit 1; }
+
+$(R20_ECO_BUILD)/colobus_spg_scan.v: $(R20_ECO_SYNTH) $(R20_ECO_BUILD)/layout_base.v eco/scan_netlist.py
+	python3 eco/scan_netlist.py --synth $(R20_ECO_SYNTH) --layout $(R20_ECO_BUILD)/layout_base.v \
+	    --def $(R20_RESULTS)/6_final.def --out $@ --report $(R20_ECO_BUILD)/changes.txt --carry spare_ --same-unit
+
+# Change the routed base to the scan netlist, take back the hold delay that it does not need, then
+# write the final views as the flow does
+$(R20_ECO_BUILD)/layout.sha256: FORCE $(R20_ECO_BUILD)/colobus_spg_scan.v
+	@$(call update_stamp,$@,$(R20_ECO_BUILD)/colobus_spg_scan.v tools/eco_layout.tcl tools/hold_recovery.tcl \
+	    flow/eco_route.tcl $(R20_RESULTS)/6_final.odb)
+
+R20_ECO_ENV = ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_PLATFORM=$(PLATFORM_DIR) \
+    ECO_FILL_CELLS="$(R20_FILL_CELLS)" ECO_START_NAME=base
+
+$(R20_ECO_RESULTS)/6_final.def: $(R20_ECO_BUILD)/layout.sha256
+	@rm -rf $(R20_ECO_RESULTS) $(R20_ECO_LOGS) && mkdir -p $(R20_ECO_RESULTS) $(R20_ECO_LOGS)
+	@echo "r20: changing the routed base database"
+	$(R20_ECO_ENV) ECO_START=$(R20_RESULTS)/6_final.odb ECO_SDC=$(R20_RESULTS)/6_final.sdc \
+	ECO_NETLIST=$(R20_ECO_BUILD)/colobus_spg_scan.v ECO_RESULT=$(R20_ECO_RESULTS)/6_0_eco.odb \
+	    $(LAYOUT_RUN) -log $(R20_ECO_LOGS)/6_0_eco.log tools/eco_layout.tcl > /dev/null \
+	    || { grep -h "eco_layout:\|ERROR\|Error" $(R20_ECO_LOGS)/6_0_eco.log | tail -20; exit 1; }
+	@grep "^eco_layout:" $(R20_ECO_LOGS)/6_0_eco.log | grep -v "^eco_layout: new " | tail -40
+	HOLD_SLOW_LIBS="$(SYNTH_LIBS)" HOLD_FAST_LIBS="$(ECO_FAST_LIBS)" HOLD_PLATFORM=$(PLATFORM_DIR) \
+	HOLD_FILL_CELLS="$(R20_FILL_CELLS)" HOLD_MARGIN=$(R20_HOLD_MARGIN) HOLD_START=$(R20_ECO_RESULTS)/6_0_eco.odb \
+	HOLD_SDC=$(R20_RESULTS)/6_final.sdc HOLD_RESULT=$(R20_ECO_RESULTS)/6_1_fill.odb \
+	    $(LAYOUT_RUN) -log $(R20_ECO_LOGS)/6_0_hold.log tools/hold_recovery.tcl > /dev/null \
+	    || { grep -h "hold_recovery:\|ERROR\|Error" $(R20_ECO_LOGS)/6_0_hold.log | tail -20; exit 1; }
+	@grep "^hold_recovery:" $(R20_ECO_LOGS)/6_0_hold.log
+	cp $(R20_RESULTS)/6_final.sdc $(R20_ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(R20_ECO_VARIANT) do-6_report do-gds > $(R20_ECO_LOGS)/6_eco_final.log 2>&1 \
+	    || { tail -20 $(R20_ECO_LOGS)/6_eco_final.log; exit 1; }
+
+.PHONY: r20-eco-final
+r20-eco-final: $(R20_ECO_RESULTS)/6_final.def
+
+# Lay out the base, put the mend in, and write the results for sign-off
+r20-layout: r20-src r20-base-src
+	@$(R20_FLOW) flow-final
+	@$(MAKE) --no-print-directory r20-eco-synth
+	@$(R20_FLOW) r20-eco-final
+	@mkdir -p $(R20_OUT)
+	cp $(R20_ECO_SYNTH) $(R20_OUT)/synth.v
+	cp $(R20_ECO_RESULTS)/6_final.def $(R20_OUT)/final.def
+	cp $(R20_ECO_RESULTS)/6_final.gds $(R20_OUT)/final.gds
+	cp $(R20_ECO_RESULTS)/6_final.v $(R20_OUT)/final.v
+	@echo "r20: wrote $(R20_OUT)/synth.v, final.def, final.gds and final.v"
 
 # Judge the placed design's constraints and prove its netlist before routing
 r20-early: r20-ci
 	@$(R20_FLOW) layout-targets layout-targets-selftest signoff-early SIGNOFF_EARLY_OUT=build/signoff/early_r20
 
 r20-equiv: r20-ci
-	@$(R20_FLOW) equiv EQUIV_RTL_FILES="$(R20_RTL_FILES)"
+	@$(R20_FLOW) equiv EQUIV_RTL_FILES="$(R20_BASE_RTL_FILES)"
+
+# Prove the routed netlist after the ECO against release 2.0's RTL
+.PHONY: r20-equiv-routed
+r20-equiv-routed: r20-layout
+	@$(MAKE) --no-print-directory equiv-routed EQUIV_NEEDS= EQUIV_ROUTED_DATABASE=$(R20_ECO_RESULTS)/6_final.odb \
+	    DESIGN_OUT=$(R20_OUT) EQUIV_RTL_FILES="$(R20_RTL_FILES)" EQUIV_ROUTED_BUILD=$(R20_BUILD)/equiv_routed
 
 # Judge release 2.0 with its own sign-off configuration
 r20-signoff: r20-layout
 	signoff run $(R20_SIGNOFF) -j $(FLOW_THREADS)
 
 # Count the cells by step and sort the power by role
+# The cells that the ECO adds carry the names of release 2.0's synthesized netlist or of the ECO
 r20-census: r20-layout
-	python3 scripts/cell_census.py --synth $(R20_FLOW_BUILD)/synth/lanes$(LANES)/colobus_spg.v \
-	    $(abspath $(R20_FLOW_BUILD))/placed.def $(R20_OUT)/final.def
+	python3 scripts/cell_census.py --synth $(R20_FLOW_BUILD)/synth/lanes$(LANES)/colobus_spg.v --synth $(R20_ECO_SYNTH) \
+	    $(abspath $(R20_FLOW_BUILD))/placed.def $(R20_RESULTS)/6_final.def $(R20_OUT)/final.def
 
 r20-power-roles:
 	python3 scripts/power_roles.py --instances build/signoff/colobus_spg_2/power/instances.tsv \
@@ -117,7 +203,7 @@ r20-own-routed: r20-layout $(R20_SPARE_BASE)
 	    || { echo "r20-own-routed: layout-targets FAILED"; echo "release 2.0: layout-targets" >> $(OWN_FAILED); status=1; }; \
 	$(MAKE) --no-print-directory r20-census \
 	    || { echo "r20-own-routed: cell census FAILED"; echo "release 2.0: cell-census" >> $(OWN_FAILED); status=1; }; \
-	$(MAKE) --no-print-directory equiv-routed-selftest EQUIV_NEEDS= EQUIV_ROUTED_DATABASE=$(R20_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory equiv-routed-selftest EQUIV_NEEDS= EQUIV_ROUTED_DATABASE=$(R20_ECO_RESULTS)/6_final.odb \
 	    DESIGN_OUT=$(R20_OUT) EQUIV_RTL_FILES="$(R20_RTL_FILES)" EQUIV_ROUTED_BUILD=$(R20_BUILD)/equiv_routed \
 	    || { echo "r20-own-routed: equiv-routed FAILED"; echo "release 2.0: equiv-routed" >> $(OWN_FAILED); status=1; }; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DEF=$(R20_OUT)/final.def CHECKS_BUILD=build/checks/r20 \
@@ -225,13 +311,15 @@ r20-cts-power: r20-cts
 	@$(MAKE) --no-print-directory idle-power CHECKS_DEF=$(R20_CTS_DEF) CHECKS_BUILD=$(R20_BUILD)/checks_cts \
 	    IDLE_POWER_DESIGN=fix/design.json
 
-# Continuous integration of release 2.0: lock and design of its configuration, its flow through
-# placement, the placed netlist proved against its RTL, and the early sign-off of the placed design
+# Continuous integration of release 2.0: lock and design of its configuration, the base's flow through
+# placement, the placed netlist proved against the base's RTL, the early sign-off of the placed design,
+# then the base routed, the ECO, and the routed netlist proved against release 2.0's RTL
 .PHONY: ci-r20
 ci-r20: r20-src
 	signoff run $(R20_SIGNOFF) --only lock,design -j 6 --out build/signoff/lock_r20
 	@$(MAKE) --no-print-directory r20-equiv
 	@$(MAKE) --no-print-directory r20-early
+	@$(MAKE) --no-print-directory r20-equiv-routed
 
 # Draw the routed release 2.0 layout with its spare clusters and clock trunks
 .PHONY: r20-picture

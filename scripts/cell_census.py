@@ -7,22 +7,26 @@ import sys
 from collections import Counter
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--synth", required=True, help="synthesized netlist")
+parser.add_argument("--synth", required=True, action="append", help="synthesized netlist; give it again for another")
 parser.add_argument("defs", nargs="+", help="DEF files, one column each")
 args = parser.parse_args()
 
 # Name the synthesized cells
 synthesized = set()
-for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\?\S+)\s*\(", open(args.synth).read(), re.M):
-    cell, name = match.groups()
-    if not re.match(r"sg13g2_(buf_|tiehi|tielo)", cell):
-        synthesized.add(name.lstrip("\\"))
-if not synthesized:
-    sys.exit(f"cell_census: FAIL, no cells in {args.synth}")
+for path in args.synth:
+    found = 0
+    for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\?\S+)\s*\(", open(path).read(), re.M):
+        cell, name = match.groups()
+        if not re.match(r"sg13g2_(buf_|tiehi|tielo)", cell):
+            synthesized.add(name.lstrip("\\"))
+            found += 1
+    if not found:
+        sys.exit(f"cell_census: FAIL, no cells in {path}")
 
 # Sort added cells by the step that names them
 GROUPS = [
     ("spares and their ties", lambda name, cell: name.startswith("spare_")),
+    ("ECO gates and ties", lambda name, cell: re.match(r"eco\d", name)),
     ("SRAM tie cells", lambda name, cell: re.match(r"sg13g2_tie(hi|lo)", cell)),
     ("port buffers", lambda name, cell: re.match(r"(input|output|scan_in_buffer_|scan_out_buffer_)\d", name)),
     ("reset and scan-enable trees", lambda name, cell: re.match(r"(reset|scan_en)_buffer_", name)),

@@ -77,7 +77,8 @@ to = ["u_ring.staging"]
 reason = "the shadow is held still while the request is high, and the staging register loads only on the synchronized request"
 
 # Outline, pins and pin order of release 1.4
-# Release 2.0 is laid out again from its sources, so only the block's boundary is held.
+# Release 2.0's base is laid out again from its sources and the configuration reset mend goes in as an
+# ECO on it, so only the block's boundary is held.
 [frozen]
 start = "build/colobus_spg_fix/final.def"
 keep = ["pins", "pin_order", "outline"]
