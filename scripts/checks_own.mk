@@ -16,6 +16,7 @@ CHECKS_SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHECKS_MODE_SDC = flow/constraints/colobus_spg_func.sdc
 
 .PHONY: scan-shift scan-shift-selftest reset-outputs derate-check idle-power idle-power-selftest own-checks
+.PHONY: idle-power-listed-selftest
 .PHONY: activity-check activity-check-selftest
 
 # Shift a pattern through every scan chain of the layout's netlist
@@ -48,9 +49,12 @@ derate-check:
 
 # Compare idle standard-cell power with full load on the layout's netlist
 IDLE_POWER_DESIGN ?= design.json
+# A release whose own power goal signoff/pending lists as missed is held to the full-load figure
+# that the row gives, under the key NAME.own_full_load_power of its sign-off name.
+IDLE_POWER_RELEASE = $(basename $(notdir $(CHECKS_SIGNOFF)))
 IDLE_POWER_ARGS = --design $(IDLE_POWER_DESIGN) --layout $(CHECKS_DEF) --lefs $(SYNTH_LEFS) --libs $(CHECKS_TYPICAL_LIBS) \
     --sram-models $(CHECKS_SRAM_MODELS) --sdc $(CHECKS_MODE_SDC) --set-rc $(PLATFORM_DIR)/setRC.tcl \
-    --rc-rules $(PLATFORM_DIR)/rcx_patterns.rules --threads $(CHECKS_THREADS)
+    --rc-rules $(PLATFORM_DIR)/rcx_patterns.rules --threads $(CHECKS_THREADS) --release $(IDLE_POWER_RELEASE)
 
 idle-power:
 	@python3 scripts/idle_power.py $(IDLE_POWER_ARGS) --work $(CHECKS_BUILD)/power
@@ -68,6 +72,39 @@ idle-power-selftest:
 	else \
 	    echo "idle-power-selftest: FAIL, the check did not fail on its idle figure"; exit 1; \
 	fi
+
+# See the listed figure fail the check: on a copy of signoff/pending whose row for this release gives
+# 1 uW less than the layout's full load, and on one whose row gives no figure
+IDLE_POWER_LOWERED = $(CHECKS_BUILD)/pending_lowered
+IDLE_POWER_BLANK = $(CHECKS_BUILD)/pending_blank
+
+idle-power-listed-selftest:
+	@python3 -c 'import json, re, sys; \
+	    release, work, pending, lowered, blank = sys.argv[1:]; \
+	    burst = json.load(open(work + "/figures.json"))["burst_mw"]; \
+	    key = release + ".own_full_load_power"; \
+	    rows = [line for line in open(pending) if line.split(None, 1)[:1] != [key]]; \
+	    open(lowered, "w").writelines(rows + [f"{key}  goal missed: {burst - 0.001:.3f} mW of standard-cell power at full load\n"]); \
+	    open(blank, "w").writelines(rows + [f"{key}  goal missed, with no figure\n"])' \
+	    $(IDLE_POWER_RELEASE) $(CHECKS_BUILD)/power signoff/pending $(IDLE_POWER_LOWERED) $(IDLE_POWER_BLANK)
+	@status=0; \
+	python3 scripts/idle_power.py $(IDLE_POWER_ARGS) --work $(CHECKS_BUILD)/power --judge-only \
+	    --pending $(IDLE_POWER_LOWERED) > $(CHECKS_BUILD)/idle_power_lowered.log 2>&1; \
+	code=$$?; grep "^idle_power: listed figure" $(CHECKS_BUILD)/idle_power_lowered.log; \
+	if [ $$code -ne 0 ] && grep -q "^idle_power: listed figure: .* over the" $(CHECKS_BUILD)/idle_power_lowered.log; then \
+	    echo "idle-power-listed-selftest: PASS, the check fails with a listed figure 1 uW under the full load"; \
+	else \
+	    echo "idle-power-listed-selftest: FAIL, the check did not fail on the lowered figure"; status=1; \
+	fi; \
+	python3 scripts/idle_power.py $(IDLE_POWER_ARGS) --work $(CHECKS_BUILD)/power --judge-only \
+	    --pending $(IDLE_POWER_BLANK) > $(CHECKS_BUILD)/idle_power_blank.log 2>&1; \
+	code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "gives no figure" $(CHECKS_BUILD)/idle_power_blank.log; then \
+	    echo "idle-power-listed-selftest: PASS, the check fails on a listed miss that gives no figure"; \
+	else \
+	    echo "idle-power-listed-selftest: FAIL, the check did not fail on the row without a figure"; status=1; \
+	fi; \
+	exit $$status
 
 # Run the four checks and the self-tests
 # Check the macro enables, the idle clock-gate enables and the pass lengths with probes on the RTL
@@ -90,4 +127,5 @@ activity-check-selftest:
 	    echo "activity-check-selftest: PASS, the check fails with the loader's clock gate held open"; \
 	fi
 
-own-checks: scan-shift scan-shift-selftest reset-outputs derate-check idle-power idle-power-selftest
+own-checks: scan-shift scan-shift-selftest reset-outputs derate-check idle-power idle-power-listed-selftest \
+    idle-power-selftest

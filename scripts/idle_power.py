@@ -20,6 +20,8 @@ CLOCK_GATE = "sg13g2_slgcp_1"
 POWER_CORNER = {"SIGNOFF_CORNER": "typ_1p20V_25C", "SIGNOFF_ROLE": "typical", "SIGNOFF_MODE": "func"}
 METHOD = ("routed netlist with extracted parasitics at typ_1p20V_25C, "
           "activity from a zero-delay gate-level run of the workload test")
+LISTED_KEY = "{release}.own_full_load_power"
+LISTED_FIGURE = re.compile(r"(\d+\.\d{3}) mW of standard-cell power at full load")
 
 started = time.time()
 
@@ -90,6 +92,34 @@ def open_gates(path):
     return count
 
 
+def listed_figure(pending, release):
+    # The full-load figure that a listed miss of the release's own power goal gives, or None unlisted
+    key = LISTED_KEY.format(release=release)
+    with open(pending) as stream:
+        rows = [line.rstrip("\n") for line in stream if line.split(None, 1)[:1] == [key]]
+    if not rows:
+        return key, None
+    if len(rows) > 1:
+        raise ValueError(f"{pending} lists {key} {len(rows)} times")
+    match = LISTED_FIGURE.search(rows[0])
+    if match is None:
+        raise ValueError(f"the row {key} of {pending} gives no figure as 'NN.NNN mW of standard-cell power at "
+                         f"full load'")
+    return key, float(match.group(1))
+
+
+def hold_listed(pending, release, burst_mw):
+    # Hold the full load to the figure that the listing gives; a later change must not exceed it
+    key, figure = listed_figure(pending, release)
+    if figure is None:
+        say(f"listed figure: {pending} lists no missed power goal of {release} ({key}), so none is held")
+        return True
+    held = round(burst_mw, 3) <= figure
+    say(f"listed figure: full load {burst_mw:.3f} mW {'within' if held else 'over'} the {figure:.3f} mW that "
+        f"{key} gives")
+    return held
+
+
 def read_power(path):
     with open(path) as stream:
         groups = json.load(stream)
@@ -110,7 +140,17 @@ def main():
     parser.add_argument("--design", default="design.json", help="design description that names the bench")
     parser.add_argument("--open-gates", action="store_true",
                         help="simulate with every clock gate held open, which must fail the check")
+    parser.add_argument("--release", required=True, help="sign-off name of the release, for its listed figure")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
+    parser.add_argument("--judge-only", action="store_true",
+                        help="judge the figures of an earlier run in --work against --pending, and simulate nothing")
     args = parser.parse_args()
+    if args.judge_only:
+        with open(os.path.join(args.work, "figures.json")) as stream:
+            figures = json.load(stream)
+        say(f"figures of {figures['layout']}: full load {figures['burst_mw']:.3f} mW")
+        finish("PASS" if hold_listed(args.pending, args.release, figures["burst_mw"]) else "FAIL",
+               "the listed figure alone judged")
     root = os.getcwd()
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -276,6 +316,11 @@ def main():
     say(f"cross-check, OpenROAD's power analysis: idle {power['cross', 'idle'] * 1e3:.3f} mW against "
         f"full load {power['cross', 'burst'] * 1e3:.3f} mW, {ratios['cross']:.2%}")
     verdict = "PASS" if ratios["layout"] <= IDLE_LIMIT else "FAIL"
+    burst_mw = power["layout", "burst"] * 1e3
+    with open(os.path.join(work, "figures.json"), "w") as stream:
+        json.dump({"layout": args.layout, "burst_mw": burst_mw, "idle_mw": power["layout", "idle"] * 1e3}, stream)
+    if not hold_listed(args.pending, args.release, burst_mw):
+        verdict = "FAIL"
     apart = {name: abs(power["cross", name] / power["layout", name] - 1) for name in windows}
     if max(apart.values()) > AGREEMENT:
         verdict = "FAIL"
