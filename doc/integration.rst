@@ -240,24 +240,24 @@ pins, pin order and outline (the sign-off's frozen check holds these against
 release 1.4's routed design), so the abstract's outline and pins and the
 pin table are release 1.4's. ``make r20-handoff`` writes its views into
 build/colobus_spg_2/handoff with the same files as release 1.4's and the
-spare files. What the chip sees change (run r34):
+spare files. What the chip sees change (run r36):
 
-* Power: 73.860 mW at full load by the sign-off's analysis (release 1.4:
+* Power: 73.610 mW at full load by the sign-off's analysis (release 1.4:
   78.555 mW), of which the ten macros take 28.644 mW, as before; the own
-  analysis gives the standard cells 41.252 mW (44.712 mW) and idle 3.3% of
+  analysis gives the standard cells 40.997 mW (44.712 mW) and idle 3.2% of
   that. Both figures take their activity from a run without delays, so
   they leave out glitches. With the typical delays, over one bin period at
-  full load, the standard cells take 28% to 38% more (55.6 to 60.1 mW
-  against 43.4 mW over that window): budget the chip's supply and heat for
+  full load, the standard cells take 27% to 38% more (55.0 to 59.6 mW
+  against 43.2 mW over that window): budget the chip's supply and heat for
   the upper figure until a run with inertial delays narrows it.
-* Clock: insertion at the slow corner 1.986 ns (release 1.4: 2.212 ns) and
-  skew 0.537 ns (0.518 ns), from the own clock report. The timing views'
+* Clock: insertion at the slow corner 1.775 ns (release 1.4: 2.212 ns) and
+  skew 0.419 ns (0.518 ns), from the own clock report. The timing views'
   clock-to-output arcs move with the insertion, so release 2.0's views must
   not be mixed with release 1.4's netlist or SPEF, nor the reverse.
 * Views: the view check compares three copies with flat timing within
-  1.26 ps at slow, 0.82 ps at typical and 0.65 ps at fast (limit 5 ps).
-  Setup slack inside the block is +0.439 ns at the slow corner aged and hold
-  slack +0.081 ns at the fast corner.
+  1.02 ps at slow, 0.90 ps at typical and 0.77 ps at fast (limit 5 ps).
+  Setup slack inside the block is +0.519 ns at the slow corner aged and hold
+  slack +0.061 ns at the fast corner.
 * Reset: a configuration written over the ring while rst_n is low is the
   one that the first burst after the release uses, and resp_ready rises
   within 16 ring_clk periods of the release (see Clocks and resets).

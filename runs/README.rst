@@ -377,3 +377,17 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      -
      -
      -
+   * - r36_release_2_0_mend_eco
+     - d7780d3, 85efdc6, 5d5759c
+     - release 2.0 as r29's layout with the configuration reset mend as an
+       ECO (new registers linked inside the register ring) and 235 delay
+       cells made smaller where hold keeps 0.1 ns: own full-load power
+       40.997 mW against r34's 41.252; sign-off OPEN on mutants alone (24
+       of 30); every own check passing; the idle-power check now holds the
+       listed figure and fails on r34's layout
+     - +0.519
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 2.283 (50.2%)

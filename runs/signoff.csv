@@ -20,20 +20,20 @@ colobus_spg_2,bench_burst_cycles,77873
 colobus_spg_2,bench_burst_end_ns,649821
 colobus_spg_2,bench_burst_start_ns,913.464
 colobus_spg_2,bench_idle_end_ns,684822
-colobus_spg_2,cell_area_um2,650248
+colobus_spg_2,cell_area_um2,650230
 colobus_spg_2,core_area_um2,2.28319e+06
 colobus_spg_2,die_area_um2,2.3875e+06
 colobus_spg_2,excepted_endpoints,9402
 colobus_spg_2,exceptions,13
-colobus_spg_2,hold_slack_ns,0.081391
+colobus_spg_2,hold_slack_ns,0.061216
 colobus_spg_2,max_delays_ns,8.333
 colobus_spg_2,period_ns,8.333
-colobus_spg_2,power_mw,73.8595
-colobus_spg_2,setup_slack_ns,0.439074
-colobus_spg_2,standard_cell_power_mw,45.2157
+colobus_spg_2,power_mw,73.61
+colobus_spg_2,setup_slack_ns,0.518658
+colobus_spg_2,standard_cell_power_mw,44.9656
 colobus_spg_2,synth_cells,33226
 colobus_spg_2,timed_endpoints,29369
-colobus_spg_2,wire_length_um,2.43432e+06
+colobus_spg_2,wire_length_um,2.38158e+06
 colobus_spg_discards,bench_burst_cycles,77873
 colobus_spg_discards,bench_burst_end_ns,649821
 colobus_spg_discards,bench_burst_start_ns,913.464

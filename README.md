@@ -13,7 +13,7 @@ The chip carries three copies, one per carrier.
 Two releases are in use. Release 2.0 is the release for the chip's next
 base-layer tape-out: release 1.4's function, pins, pin order and outline,
 laid out again from its sources with clock gates on the register banks that
-hold, and 8% less standard-cell power by the own analysis (9% by the
+hold, and 8% less standard-cell power by the own analysis (10% by the
 sign-off's). It also takes a configuration written over the ring while rst_n
 is low, which releases 1.0 to 1.4 can miss on the first bursts after the
 release (doc/integration.rst, Clocks and resets, gives the chip's wait for
@@ -22,7 +22,7 @@ metal-only fixes (doc/integration.rst, Hand-off views).
 
 ![routed release 2.0 layout: SRAM macros dark grey, lane array blue, transform orange, loader and raw store green, bin buffer purple, output stage cyan, control and ring red, clock trunks black, spare clusters yellow](doc/layout_2.png)
 
-The routed release 2.0 layout (run r34, drawn by `make r20-picture` with
+The routed release 2.0 layout (run r36, drawn by `make r20-picture` with
 scripts/layout_picture.py): SRAM macros in dark grey, and the standard-cell
 area coloured by the unit that owns most of the registers in each 15 um
 tile (lane array blue, transform orange, loader and raw store green, bin
@@ -32,20 +32,15 @@ root-level clock gates in the middle of the lane band and out to each unit.
 The yellow squares mark the 59 spare cell clusters.
 
 **Release 2.0 is not signed off.** Its whole sign-off (`signoff run
-signoff/colobus_spg_2.toml`, run r34 on the layout of commit b78a8d8, with
-the configuration reset mend) ends SIGNOFF OPEN with one class open,
-mutants, drawn on release 2.0's own RTL (the row in signoff/pending starts
-with "tool:"); 29 checks pass, and the record check, which that run wrote,
-passes on the next. Every own check on the release 2.0 layout passes, the
-layout targets with one listed miss: release 1.4's frozen outline starts
-placement at 50.2% against the required 52%. One goal of the plan is missed
-after three attempts and stays in signoff/pending: the own full-load
-standard-cell power, 41.252 mW against 40.2 mW. A clean `make signoff` of
-the six releases at commit d8d022a (run r35, 74 minutes) built release 2.0
-byte for byte as in r34 and releases 1.0 to 1.4 as in r25 and r30; each
-sign-off ended open on mutants alone (release 2.0 with 30 checks passed,
-its record check included), and of the own checks only the trunk report of
-releases 1.0 to 1.2 failed, as before.
+signoff/colobus_spg_2.toml --record`, run r36 on the layout of commit
+85efdc6) ends SIGNOFF OPEN with one class open, mutants, drawn on release
+2.0's own RTL (the row in signoff/pending starts with "tool:"); 29 checks
+pass, and the record check wrote the run's figures. Every own check on the
+release 2.0 layout passes, the layout targets with one listed miss: release
+1.4's frozen outline starts placement at 50.2% against the required 52%. One
+goal of the plan is missed after three attempts and stays in
+signoff/pending: the own full-load standard-cell power, 40.997 mW against
+40.2 mW; the own idle-power check holds the release to that figure.
 The sign-off itself (the `signoff` command) is the project's sign-off; only
 its SIGNOFF PASS signs a release off.
 
@@ -56,26 +51,26 @@ fast_1p32V_m40C, power at typ_1p20V_25C on the workload run.
 
 | target | goal or limit | release 2.0 | release 1.4 | run, commit |
 |---|---|---|---|---|
-| standard-cell power, own analysis, full load | 40.2 mW or less (a goal of the plan) | 41.252 mW, missed (signoff/pending) | 44.712 mW | r34 own idle-power check, b78a8d8; attempts r27 to r29 |
-| standard-cell power, sign-off (power_mw less macro_power_mw) | 45.4 mW or less | 45.216 mW (power_mw 73.860, macros 28.644) | 49.911 mW (78.555) | r34 sign-off, b78a8d8 |
-| cell area | 667,718 um2 or less | 650,248 um2 | 667,717 um2 | r34 sign-off, b78a8d8 |
-| starting utilization | 52% (plus or minus one point) | 50.2%, missed (signoff/pending): release 1.4's frozen outline | 51.7% (release 1.0's placement) | r34 layout targets, b78a8d8 |
-| outline, pins, pin order | release 1.4's | kept, frozen check 3 of 3 (1735.20 x 1375.92 um) | | r34 sign-off, b78a8d8 |
-| routed setup slack, slow corner aged | +0.25 ns or more (margin for metal-only fixes) | +0.439 ns | +0.582 ns | r34 sign-off, b78a8d8 |
-| routed hold slack, fast corner | 0 or more | +0.081 ns | +0.059 ns | r34 sign-off, b78a8d8 |
-| data and clock transition, slow corner | 0.8 ns, 0.4 ns | met (electrical, 19 of 19 items) | met | r34 sign-off, b78a8d8 |
-| clock insertion and skew, slow corner | 3.0 ns and 0.6 ns or less | 1.986 ns, 0.537 ns | 2.212 ns, 0.518 ns | r34 own clock report, b78a8d8; r25 |
-| clock trunks | Metal4 and Metal5, double width and spacing beyond 7.5 um of a pin | passing, longest taper 6.09 um | passing | r34 own trunk report, b78a8d8 |
-| static IR drop, worst rail | 2.5% or less | 0.25% (VDD), 0.21% (VSS) | 0.42% | r34 sign-off, b78a8d8 |
-| idle standard-cell power | 15% of full load or less | 3.3% (1.354 mW against 41.252 mW) | 3.2% | r34 own idle-power check, b78a8d8 |
-| standard-cell power with the typical delays, one bin period at full load | none (for the chip's power budget) | 55.6 to 60.1 mW against 43.4 mW at zero delay over the window (+28% to +38%, glitches) | not measured | r34 `make r20-glitch-power`, b78a8d8 |
-| cells without fill: synthesized, timing repair, clock tree, hold, all | about 31,000 at synthesis | 29,722, 5,857, 1,074, 1,463; 41,765 with 1,121 spares and ties | 31,833, 5,322, 1,215, 1,719; 42,757 and 1,121 spares | r34 own census, b78a8d8; r25 |
-| spares | release 1.2's 59 clusters, reach 150 um, 100 um in dense zones | 59 clusters, 826 spares and 295 ties, all unused; reach 148.6 um, 97.4 um in the dense zones (4 clusters moved, r20/spare_moves.tsv) | as release 1.2 | r34 own spare report, b78a8d8 |
-| DRC, LVS, antennas | clean | clean (DRC without density, SRAMs black boxes) | clean | r34 sign-off, b78a8d8 |
-| function | release 1.4's bench and equivalence | 16 of 16 bench items on release 2.0's RTL; routed netlist equal to release 2.0's RTL (sign-off, scan_en and test_mode low, and own proof) | | r34 sign-off and own proof, b78a8d8 |
+| standard-cell power, own analysis, full load | 40.2 mW or less (a goal of the plan) | 40.997 mW, missed (signoff/pending, which the check holds) | 44.712 mW | r36 own idle-power check, 85efdc6; attempts r27 to r29 |
+| standard-cell power, sign-off (power_mw less macro_power_mw) | 45.4 mW or less | 44.966 mW (power_mw 73.610, macros 28.644) | 49.911 mW (78.555) | r36 sign-off, 85efdc6 |
+| cell area | 667,718 um2 or less | 650,230 um2 | 667,717 um2 | r36 sign-off, 85efdc6 |
+| starting utilization | 52% (plus or minus one point) | 50.2%, missed (signoff/pending): release 1.4's frozen outline | 51.7% (release 1.0's placement) | r36 layout targets, 85efdc6 |
+| outline, pins, pin order | release 1.4's | kept, frozen check 3 of 3 (1735.20 x 1375.92 um) | | r36 sign-off, 85efdc6 |
+| routed setup slack, slow corner aged | +0.25 ns or more (margin for metal-only fixes) | +0.519 ns | +0.582 ns | r36 sign-off, 85efdc6 |
+| routed hold slack, fast corner | 0 or more | +0.061 ns | +0.059 ns | r36 sign-off, 85efdc6 |
+| data and clock transition, slow corner | 0.8 ns, 0.4 ns | met (electrical, 19 of 19 items) | met | r36 sign-off, 85efdc6 |
+| clock insertion and skew, slow corner | 3.0 ns and 0.6 ns or less | 1.775 ns, 0.419 ns | 2.212 ns, 0.518 ns | r36 own clock report, 85efdc6; r25 |
+| clock trunks | Metal4 and Metal5, double width and spacing beyond 7.5 um of a pin | passing, longest taper 3.30 um | passing | r36 own trunk report, 85efdc6 |
+| static IR drop, worst rail | 2.5% or less | 0.23% (VDD), 0.35% (VSS) | 0.42% | r36 sign-off, 85efdc6 |
+| idle standard-cell power | 15% of full load or less | 3.2% (1.300 mW against 40.997 mW) | 3.2% | r36 own idle-power check, 85efdc6 |
+| standard-cell power with the typical delays, one bin period at full load | none (for the chip's power budget) | 55.0 to 59.6 mW against 43.2 mW at zero delay over the window (+27% to +38%, glitches) | not measured | r36 `make r20-glitch-power`, 85efdc6 |
+| cells without fill: synthesized, timing repair, clock tree, hold, all | about 31,000 at synthesis | 29,793, 5,465, 1,028, 1,369; 41,640 with 1,121 spares and ties and 3 ECO gates | 31,833, 5,322, 1,215, 1,719; 42,757 and 1,121 spares | r36 own census, 85efdc6; r25 |
+| spares | release 1.2's 59 clusters, reach 150 um, 100 um in dense zones | 59 clusters, 826 spares and 295 ties, all unused; reach 148.6 um, 97.4 um in the dense zones (4 clusters moved, r20/spare_moves.tsv) | as release 1.2 | r36 own spare report, 85efdc6 |
+| DRC, LVS, antennas | clean | clean (DRC without density, SRAMs black boxes) | clean | r36 sign-off, 85efdc6 |
+| function | release 1.4's bench and equivalence | 16 of 16 bench items on release 2.0's RTL; routed netlist equal to release 2.0's RTL (sign-off, scan_en and test_mode low, and own proof) | | r36 sign-off and own proof, 85efdc6 |
 | configuration written while rst_n is low | used by the first burst after the release; resp_ready within 16 ring_clk periods of the release | 4 of 4 runs of the configuration reset bench, 46 rounds (resp_ready 7.62 to 8.52 periods after the release); all 4 fail without the mend | the first bursts can miss it (doc/integration.rst) | r34 `make r20-config-reset` and its self-test, b78a8d8 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open, signoff/pending), 18 of 20 | 24 of 30 (r35) | r34 sign-off, b78a8d8; r35 |
-| hand-off views against flat timing | within 5 ps | 1.26 ps slow, 0.82 ps typical, 0.65 ps fast | 2.94, 2.10, 1.58 ps | r34 view check, b78a8d8 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open, signoff/pending), 18 of 20 | 24 of 30 (r35) | r36 sign-off, 85efdc6; r35 |
+| hand-off views against flat timing | within 5 ps | 1.02 ps slow, 0.90 ps typical, 0.77 ps fast | 2.94, 2.10, 1.58 ps | r36 view check, 85efdc6 |
 
 ## Release 2.0
 
@@ -101,51 +96,62 @@ changes:
   The sign-off judges release 2.0 with its own design file, whose RTL is
   release 1.4's with both patches, and runs that bench beside the locked
   one for coverage and mutants.
-* Layout: `make r20-layout` runs the flow with flow/r20/config.mk from
-  synthesis to GDS: release 1.4's outline and pins, the spare clusters on
-  release 1.2's sites (held free from global placement and filled after
-  detailed placement, four clusters moved where release 2.0's dense zones
-  lie), the root buffer and the seven trunk drivers facing their gates, the
-  tree's cells 300 um apart, and no setup kept in hand at repair since the
-  sign-off's goal of 0.25 ns keeps the margin for later fixes (r27 to r29).
-  Releases 1.0 to 1.4 keep their settings and build as before.
+* Layout: `make r20-layout` first lays out the base, release 1.4's sources
+  with r20/rtl.patch alone, with flow/r20/config.mk from synthesis to GDS:
+  release 1.4's outline and pins, the spare clusters on release 1.2's sites
+  (held free from global placement and filled after detailed placement,
+  four clusters moved where release 2.0's dense zones lie), the root buffer
+  and the seven trunk drivers facing their gates, the tree's cells 300 um
+  apart, and no setup kept in hand at repair since the sign-off's goal of
+  0.25 ns keeps the margin for later fixes (r27 to r29). The configuration
+  reset mend then goes in as a functional ECO on the routed base, with
+  release 1.1's steps: release 2.0's RTL is synthesized, its three new
+  flip-flops join chain 3 between registers of the register ring, the spare
+  clusters are carried over unused, and the routed database is changed to
+  match (13 cells added, one inverter removed). Last, the hold delay that
+  the routed design does not need is taken back: 235 delay cells become
+  smaller where the hold slack through them stays at 0.1 ns or more at both
+  corners (tools/hold_recovery.tcl). No cell of the base moves. Releases
+  1.0 to 1.4 keep their settings and build as before. The layout of run r34,
+  release 2.0's RTL laid out whole by the flow, builds with `make
+  r20-layout` at commit 73d56c5.
 
-The own full-load standard-cell power is 41.252 mW (r34), 3.46 mW (7.7%)
-below release 1.4, against a goal of 40.2 mW. On r29's layout, which read
-41.029 mW, the clock gates took 2.53 mW from the flip-flops, the gated
-leaves and the spaced tree 1.26 mW from the clock network, and the
-combinational cells stayed at release 1.4's level. The sign-off's figure,
-which counts the scan flip-flops' clock pins about twice, is 45.216 mW,
-4.70 mW below release 1.4 and within its limit. What limits the own figure
-is in signoff/pending and r28: the bin buffer's 320-bit row to every lane
-(about 3.5 mW of repair buffers on wires that the floorplan sets), the clock
-tree's leaves (about 3.3 mW at the library's fanout limit of 8) and the
-delay cells before the bin SRAMs' 0.387 ns hold time (0.745 mW on r29's
-layout). r32 finds no cause left that pays what is missing without moving
-the bin buffer or the lanes, so no fourth attempt was made; r34 lays the
-release out once more, with the same settings, only for the configuration
-reset mend.
+The own full-load standard-cell power is 40.997 mW (r36), 3.72 mW (8.3%)
+below release 1.4, against a goal of 40.2 mW. The three new flip-flops of
+the mend take 10 uW, their clock pins most of it, and the smaller delay
+cells give back 42 uW. On the base, the clock gates took 2.53 mW from the
+flip-flops, the gated leaves and the spaced tree 1.26 mW from the clock
+network, and the combinational cells stayed at release 1.4's level. The
+sign-off's figure, which counts the scan flip-flops' clock pins about
+twice, is 44.966 mW, 4.95 mW below release 1.4 and within its limit. What
+limits the own figure is in signoff/pending and r28: the bin buffer's
+320-bit row to every lane (about 3.5 mW of repair buffers on wires that the
+floorplan sets), the clock tree's leaves (about 3.3 mW at the library's
+fanout limit of 8) and the delay cells before the bin SRAMs' 0.387 ns hold
+time. r32 finds no cause left that pays what is missing without moving the
+bin buffer or the lanes, so no fourth attempt was made.
 
 Closed in release 2.0: every check of its sign-off but mutants; the goals of
 its locked limits (sign-off power, cell area, setup margin); the own checks
 on its layout (clock report with each branch, trunk report, spare report
 and its self-test, layout targets and their self-test, cell census,
 equivalence of the routed netlist with release 2.0's RTL and its self-test,
-scan shift through every chain, reset outputs, derates, idle power and its
-self-test); the activity check on release 2.0's RTL and its self-test
-(`make r20-activity-check`, r31: the six root-level gates as in release
-1.4, and each of the 30 bank gates open on at least one and at most an
-eighth of its clock's edges in the workload run, 0.19% to 6.65% read, and
-passing again in r34); the configuration reset bench and its self-test
-(r34); the hand-off views with the view check and its self-test at slow,
-typical and fast, and the spare files.
+scan shift through every chain, reset outputs, derates, idle power with
+the listed full-load figure and their self-tests, r36); the activity check
+on release 2.0's RTL and its self-test (`make r20-activity-check`, r31: the
+six root-level gates as in release 1.4, and each of the 30 bank gates open
+on at least one and at most an eighth of its clock's edges in the workload
+run, 0.19% to 6.65% read, and passing again in r34); the configuration
+reset bench and its self-test (r34, on the RTL that r36 lays out); the
+hand-off views with the view check and its self-test at slow, typical and
+fast, and the spare files (r36).
 
 Open in release 2.0, with its best figure and cause:
 
-* Mutants: 23 of 30 against 26 (18 of 20 in control logic, passing),
-  drawn on release 2.0's RTL since r34; the seven survivors of the main
-  draw are release 1.4's (the row in signoff/pending starts with "tool:").
-* The own full-load power goal: 41.252 mW against 40.2 mW after three
+* Mutants: 24 of 30 against 26 (18 of 20 in control logic, passing),
+  drawn on release 2.0's RTL (r36); the six survivors of the main draw are
+  release 1.4's (the row in signoff/pending starts with "tool:").
+* The own full-load power goal: 40.997 mW against 40.2 mW after three
   attempts (the row in signoff/pending has no colon). The best figure,
   40.616 mW (r28), came from a layout that failed the own trunk and spare
   reports.
@@ -156,9 +162,9 @@ Open in release 2.0, with its best figure and cause:
   as listed (the row in signoff/pending has no colon).
 * Glitch power: every power figure, the sign-off's and the own, takes its
   activity from a run without delays. With the typical delays, over one
-  bin period at full load, the standard cells take 28% to 38% more (55.6 to
-  60.1 mW against 43.4 mW at zero delay over that window; `make
-  r20-glitch-power`, r34; r33 on r29's layout read 27% to 38%). The range is wide because the simulator passes
+  bin period at full load, the standard cells take 27% to 38% more (55.0 to
+  59.6 mW against 43.2 mW at zero delay over that window; `make
+  r20-glitch-power`, r36). The range is wide because the simulator passes
   pulses of any width, and the run keeps the clock trees and output paths
   without delays. No limit is set on this figure; doc/integration.rst
   gives it to the chip's power budget.
@@ -607,10 +613,10 @@ Open in release 1.4, with its best figure and cause:
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: model self-check, the committed vectors (tests/cases and tests/cases/config_reset) against their generators, sign-off of lock, design, bench, coverage and mutants, the activity check and its self-test, and release 2.0's flow through detailed placement with equivalence of the placed netlist, the floorplan and scan target check and its self-test, and the early sign-off on the placed DEF (release 1.0's own flow through placement left CI when release 2.0's joined, since with both CI ran about 20 minutes; release 1.0 still builds to GDS in `make signoff`) |
+| `make ci` | the CI checks: model self-check, the committed vectors (tests/cases and tests/cases/config_reset) against their generators, sign-off of lock, design, bench, coverage and mutants, the activity check and its self-test, and release 2.0's base through detailed placement with equivalence of the placed netlist, the floorplan and scan target check and its self-test, the early sign-off on the placed DEF, then the base routed, the configuration reset ECO and the hold delay taken back, with equivalence of the routed netlist and release 2.0's RTL (release 1.0's own flow through placement left CI when release 2.0's joined, since with both CI ran about 20 minutes; release 1.0 still builds to GDS in `make signoff`) |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make cts`, `make route`, `make gds` | clock tree, routing and the merged GDS |
-| `make signoff` | the six releases from a clean checkout: release 1.0 to GDS, release 1.1 by its ECO, release 1.2 by its spare stage, release 1.3 by its trunk stage, release 1.4 by its metal-only fix and release 2.0 from its own sources to GDS; the six sign-offs in the background, three at a time on 4 threads each (SIGNOFF_PARALLEL, SIGNOFF_THREADS), release 2.0's first, each into build/signoff/NAME; the project's own checks on the six layouts one after the other (`make own-routed`, `make eco-own-routed`, `make spare-own-routed`, `make trunk-own-routed`, `make fix-own-routed`, `make r20-own-routed`); and last the verdicts and the list of own checks that failed |
+| `make signoff` | the six releases from a clean checkout: release 1.0 to GDS, release 1.1 by its ECO, release 1.2 by its spare stage, release 1.3 by its trunk stage, release 1.4 by its metal-only fix and release 2.0's base from its own sources to GDS with the configuration reset mend by its ECO; the six sign-offs in the background, three at a time on 4 threads each (SIGNOFF_PARALLEL, SIGNOFF_THREADS), release 2.0's first, each into build/signoff/NAME; the project's own checks on the six layouts one after the other (`make own-routed`, `make eco-own-routed`, `make spare-own-routed`, `make trunk-own-routed`, `make fix-own-routed`, `make r20-own-routed`); and last the verdicts and the list of own checks that failed |
 | `make eco` | release 1.1: patch a copy of the sources, synthesize it, and apply the ECO to the routed 1.0 database, into `build/colobus_spg_sat/` |
 | `make eco-own-routed`, `make eco-handoff`, `make eco-activity-check` | the own checks, the hand-off views with their check, and the activity check, for release 1.1 |
 | `make spare-layout` | release 1.2: choose the cluster sites and add the spares to the routed release 1.1 database, into `build/colobus_spg_spare/` |
@@ -619,12 +625,12 @@ Open in release 1.4, with its best figure and cause:
 | `make trunk-own-routed`, `make trunk-handoff`, `make clock-branch-selftest`, `make trunk-picture` | the own checks (with each clock branch against the plan) and the hand-off views with their check for release 1.3, the branch check's self-test, and the close view of the gate cluster |
 | `make fix-layout` | release 1.4: patch a copy of release 1.1's sources, synthesize it, and move the pins of fix/mapping.tsv on the routed release 1.3 database, into `build/colobus_spg_fix/` |
 | `make fix-own-routed`, `make fix-handoff`, `make fix-layers`, `make fix-activity-check` | the own checks and the hand-off views with their check for release 1.4, the GDS layer and power-grid comparison with release 1.3, and the activity check on release 1.4's sources |
-| `make clock-report`, `make trunk-report`, `make equiv-routed`, `make own-checks` | the own checks one by one: clock insertion and skew, trunk width and spacing, the routed netlist's equivalence proof, scan shift, reset outputs, derates and idle power, with the self-tests (`make trunk-report-selftest` and the others) |
+| `make clock-report`, `make trunk-report`, `make equiv-routed`, `make own-checks` | the own checks one by one: clock insertion and skew, trunk width and spacing, the routed netlist's equivalence proof, scan shift, reset outputs, derates and idle power, with the self-tests (`make trunk-report-selftest` and the others); the idle-power check also holds a release whose own power goal signoff/pending lists as missed (row NAME.own_full_load_power) to the full-load figure of that row, and `make idle-power-listed-selftest` sees it fail on a copy of the list with the figure 1 uW lower and on one whose row gives no figure |
 | `make activity-check`, `make activity-check-selftest` | the macro enables, idle clock-gate enables and pass lengths through probes on every bench run |
 | `make handoff`, `make view-check`, `make view-check-selftest` | the hand-off views of the routed block, and their check in a harness of three copies against flat timing |
 | `make synth-units`, `make cell-census` | the cell count by unit, and the cells that each layout step adds |
 | `make picture` | the release 1.4 layout picture (Releases 1.0 to 1.4), drawn from the routed release 1.4 DEF with the used cluster marked |
-| `make r20-layout` | release 2.0: patch a copy of release 1.4's sources with r20/rtl.patch (the bank clock gates) and r20/ring.patch (the configuration after rst_n), synthesize it and lay it out to GDS with flow/r20/config.mk, into `build/colobus_spg_2/` |
+| `make r20-layout` | release 2.0: patch a copy of release 1.4's sources with r20/rtl.patch (the bank clock gates) and lay it out to GDS with flow/r20/config.mk (the base, `make r20-base-layout`); patch another copy with r20/ring.patch too (the configuration after rst_n), synthesize it (`make r20-eco-synth`), put it into the routed base as an ECO and take back the hold delay that the routed design does not need; write the results into `build/colobus_spg_2/` |
 | `make r20-own-routed`, `make r20-handoff`, `make signoff-function-r20`, `make r20-picture` | the own checks and the hand-off views with their check for release 2.0, release 1.4's locked bench on release 2.0's RTL, and the layout picture above |
 | `make r20-cts-power`, `make r20-census` | the own full-load and idle power after the tree step, and the cells by step of release 2.0 |
 | `make r20-glitch-power`, `make r20-glitch-power-selftest` | the standard-cell power of release 2.0 over one bin period at full load without and with the typical delays (toggle counters on every cell output, scripts/glitch_power.py), and its self-test with one instance renamed in the delays |
@@ -637,10 +643,12 @@ bench of its configuration, and its activity check, for releases 1.2
 and 1.3 the sign-off of lock and design of their configurations, and for
 release 1.4 the patched model's check, the sign-off of lock and design of
 its configuration and its activity check, and for release 2.0 its activity
-check and the configuration reset bench, each with its self-test, and (`make ci-r20`) the sign-off of lock and design of its configuration, its flow
-through detailed placement, the placed netlist proved against release 2.0's
+check and the configuration reset bench, each with its self-test, and (`make ci-r20`) the sign-off of lock and design of its configuration, its base's flow
+through detailed placement, the placed netlist proved against the base's
 RTL, the layout targets with their self-test and the early sign-off of the
-placed design.
+placed design, then the base routed, the ECO of the configuration reset mend
+with the hold delay taken back, and the routed netlist proved against
+release 2.0's RTL (`make r20-equiv-routed`).
 
 `make ci` is the test command. It needs the installed tools that the CI
 script checks for: the sign-off command `signoff` (the project's sign-off;
