@@ -391,3 +391,16 @@ fast_1p32V_m40C. Area is the core area, and utilization the starting one.
      - 0
      - 0
      - 2.283 (50.2%)
+   * - r37_make_signoff_six
+     - 0e701a4
+     - clean make signoff of the six releases (69 min): releases 1.0 to 1.4
+       byte for byte as in r25 and r30, release 2.0 as in r36; every
+       sign-off open on mutants alone (release 2.0 23 of 30 under the load,
+       24 in r36); own checks failing only on the trunk report of releases
+       1.0 to 1.2
+     -
+     -
+     -
+     -
+     -
+     -

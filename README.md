@@ -40,7 +40,12 @@ release 2.0 layout passes, the layout targets with one listed miss: release
 1.4's frozen outline starts placement at 50.2% against the required 52%. One
 goal of the plan is missed after three attempts and stays in
 signoff/pending: the own full-load standard-cell power, 40.997 mW against
-40.2 mW; the own idle-power check holds the release to that figure.
+40.2 mW; the own idle-power check holds the release to that figure. A clean
+`make signoff` of the six releases at commit 0e701a4 (run r37, 69 minutes)
+built release 2.0 byte for byte as in r36 and releases 1.0 to 1.4 as in r25
+and r30; each sign-off ended open on mutants alone (release 2.0 with 30
+checks passed, its record check included), and of the own checks only the
+trunk report of releases 1.0 to 1.2 failed, as before.
 The sign-off itself (the `signoff` command) is the project's sign-off; only
 its SIGNOFF PASS signs a release off.
 
@@ -69,7 +74,7 @@ fast_1p32V_m40C, power at typ_1p20V_25C on the workload run.
 | DRC, LVS, antennas | clean | clean (DRC without density, SRAMs black boxes) | clean | r36 sign-off, 85efdc6 |
 | function | release 1.4's bench and equivalence | 16 of 16 bench items on release 2.0's RTL; routed netlist equal to release 2.0's RTL (sign-off, scan_en and test_mode low, and own proof) | | r36 sign-off and own proof, 85efdc6 |
 | configuration written while rst_n is low | used by the first burst after the release; resp_ready within 16 ring_clk periods of the release | 4 of 4 runs of the configuration reset bench, 46 rounds (resp_ready 7.62 to 8.52 periods after the release); all 4 fail without the mend | the first bursts can miss it (doc/integration.rst) | r34 `make r20-config-reset` and its self-test, b78a8d8 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open, signoff/pending), 18 of 20 | 24 of 30 (r35) | r36 sign-off, 85efdc6; r35 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 run alone, 23 of 30 under make signoff's load (open, signoff/pending), 18 of 20 | 24 of 30 (r35, r37) | r36 and r37 sign-offs, 85efdc6 and 0e701a4 |
 | hand-off views against flat timing | within 5 ps | 1.02 ps slow, 0.90 ps typical, 0.77 ps fast | 2.94, 2.10, 1.58 ps | r36 view check, 85efdc6 |
 
 ## Release 2.0
@@ -150,7 +155,10 @@ Open in release 2.0, with its best figure and cause:
 
 * Mutants: 24 of 30 against 26 (18 of 20 in control logic, passing),
   drawn on release 2.0's RTL (r36); the six survivors of the main draw are
-  release 1.4's (the row in signoff/pending starts with "tool:").
+  release 1.4's (the row in signoff/pending starts with "tool:"). Under
+  make signoff's load (r37) the check's proof that the lost reset of
+  drain_final changes no output did not finish in its minute, and the
+  count read 23 of 30.
 * The own full-load power goal: 40.997 mW against 40.2 mW after three
   attempts (the row in signoff/pending has no colon). The best figure,
   40.616 mW (r28), came from a layout that failed the own trunk and spare
@@ -218,8 +226,8 @@ the root-level clock gates to their strong buffers, which run on Metal3 (a
 listed miss in each of those releases' sections below), and passes on
 releases 1.3 and 1.4, whose every own check passes (run r25, a clean `make
 signoff` of the five releases at commit efb9592, whose last four sign-offs
-ran side by side; r23 for the four releases at 6e5415c; r30 built them
-again byte for byte at commit 29e7894). The figures below are those
+ran side by side; r23 for the four releases at 6e5415c; r30, r35 and r37
+built them again byte for byte at commits 29e7894, d8d022a and 0e701a4). The figures below are those
 of release 1.0, from `make signoff` on a clean checkout of commit 9933f67
 (run r13), whose layout is that of r07 and r08 (commit 29adcc5), unless the
 row names another run. The release run r14 (commit fa24c3a) measured the
